@@ -84,6 +84,63 @@ estimate_parasitics -placement
 # only the built tree gives.
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_TREE_SDC)
+
+# SRAM CLOCK LEVEL
+# An SRAM clock pin carries 25 fF, so even on a buffer of its own it trails
+# the registers. Each SRAM buffer moves up the tree a level at a time while
+# that brings its pin nearer the registers' mean arrival at the slow corner.
+proc ::slow_latency {pin} {
+  sta::worst_slack_cmd max
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  set clock [get_name [lindex [all_clocks] 0]]
+  if {![dict exists $found $clock slow]} {
+    return ""
+  }
+  return [dict get $found $clock slow]
+}
+proc ::net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+set register_times {}
+set sram_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    lappend sram_pins $pin
+  } elseif {[set time [::slow_latency $pin]] ne ""} {
+    lappend register_times $time
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+foreach pin $sram_pins {
+  set buffer [[::net_driver [[sta::sta_to_db_pin $pin] getNet]] getInst]
+  set input [$buffer findITerm A]
+  set levels 0
+  while {1} {
+    set offset [expr {abs([::slow_latency $pin] - $register_mean)}]
+    set net [$input getNet]
+    set driver [::net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    $input disconnect
+    $input connect [[[$driver getInst] findITerm A] getNet]
+    estimate_parasitics -placement
+    if {abs([::slow_latency $pin] - $register_mean) >= $offset} {
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      break
+    }
+    incr levels
+  }
+  utl::info FLW 943 [format "%s: %d levels up, %.1f ps against the registers' mean of %.1f ps" \
+    [get_full_name $pin] $levels [expr {[::slow_latency $pin] * 1e12}] [expr {$register_mean * 1e12}]]
+}
 set ::stage_report_name 4_1_cts_built
 source [file join [file dirname [info script]] stage_report.tcl]
 

@@ -48,11 +48,20 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_SDC = $(OCU_ROOT)/constraints/$(DESIGN_NAME)_func.sdc
 # Hold inside a partition reads a few ps worse in flat timing than alone.
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
 
 # ROUTING
+# Global routing keeps part of each layer back (route_setup.tcl). In the bank
+# nearly half of M2 stays free for pin access, whose crowding slowed detailed
+# routing, and wires move up to M4 to M6. The strip beside the fetch
+# partition's park stack carries the data of both SRAMs north on M3 and M5,
+# which overflowed there with the platform's quarter kept back, so the fetch
+# keeps a tenth of its layers back and a quarter of M2. With more of M2 kept,
+# its global routing after repair went on for over half an hour.
 export PRE_GLOBAL_ROUTE_TCL = $(OCU_ROOT)/flow/route_setup.tcl
-export GLOBAL_ROUTE_ADJUSTMENT = 0.10
+GLOBAL_ROUTE_RESERVE_ocu_bank = M2 0.45 M3 0.3 M4 0.15 M5 0.15 M6 0.15
+GLOBAL_ROUTE_RESERVE_ocu_fetch = M2 0.25 M3 0.1 M4 0.1 M5 0.1 M6 0.1
+export GLOBAL_ROUTE_RESERVE = $(GLOBAL_ROUTE_RESERVE_$(DESIGN_NAME))
 export POST_GLOBAL_ROUTE_TCL = $(OCU_ROOT)/flow/route_report.tcl
 
 # FINISHING
