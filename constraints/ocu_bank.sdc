@@ -41,11 +41,17 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set outside [at_mean_arrival clk]
 set port_budget [expr {round(0.7 * $clock_period)}]
 
+# Inputs other than scan change no earlier than 20 ps after the mean arrival.
+# A register outside gives that by its clock-to-output (SDFHx1 at FF, 26.8 ps),
+# and the top adds hold buffers where an input comes from a hub port, so that
+# the partitions' port corners are not filled with them.
+set port_hold 20
+
 # CROSSBAR INTERFACE
 set crossbar_inputs [get_ports {chk_valid chk_data[*] rsp_ack[*]}]
 set crossbar_outputs [get_ports {chk_credit rsp_valid rsp_port[*] rsp_data[*]}]
 set_input_delay {*}$outside -max $port_budget $crossbar_inputs
-set_input_delay {*}$outside -min 0 $crossbar_inputs
+set_input_delay {*}$outside -min $port_hold $crossbar_inputs
 set_output_delay {*}$outside -max $port_budget $crossbar_outputs
 set_output_delay {*}$outside -min 0 $crossbar_outputs
 
@@ -53,7 +59,7 @@ set_output_delay {*}$outside -min 0 $crossbar_outputs
 set fetch_inputs [get_ports {miss_credit fill_valid fill_pend[*] fill_entry[*] fill_error chg_valid chg_op[*] chg_gn[*] chg_entry[*]}]
 set fetch_outputs [get_ports {miss_valid miss_pend[*] miss_gn[*] fill_done chg_ack}]
 set_input_delay {*}$outside -max $port_budget $fetch_inputs
-set_input_delay {*}$outside -min 0 $fetch_inputs
+set_input_delay {*}$outside -min $port_hold $fetch_inputs
 set_output_delay {*}$outside -max $port_budget $fetch_outputs
 set_output_delay {*}$outside -min 0 $fetch_outputs
 
@@ -61,7 +67,7 @@ set_output_delay {*}$outside -min 0 $fetch_outputs
 set control_inputs [get_ports {rst_n enable table_limit[*]}]
 set control_outputs [get_ports {idle cnt_hit cnt_miss cnt_parity}]
 set_input_delay {*}$outside -max $port_budget $control_inputs
-set_input_delay {*}$outside -min 0 $control_inputs
+set_input_delay {*}$outside -min $port_hold $control_inputs
 set_output_delay {*}$outside -max $port_budget $control_outputs
 set_output_delay {*}$outside -min 0 $control_outputs
 

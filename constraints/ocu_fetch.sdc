@@ -41,11 +41,17 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set outside [at_mean_arrival clk]
 set port_budget [expr {round(0.7 * $clock_period)}]
 
+# Inputs other than scan change no earlier than 20 ps after the mean arrival.
+# A register outside gives that by its clock-to-output (SDFHx1 at FF, 26.8 ps),
+# and the top adds hold buffers where an input comes from a hub port, so that
+# the partitions' port corners are not filled with them.
+set port_hold 20
+
 # BANK INTERFACES
 set bank_inputs [get_ports {miss_valid[*] miss_pend[*] miss_gn[*] fill_done[*] chg_ack[*]}]
 set bank_outputs [get_ports {miss_credit[*] fill_valid[*] fill_pend[*] fill_entry[*] fill_error[*] chg_valid[*] chg_op[*] chg_gn[*] chg_entry[*]}]
 set_input_delay {*}$outside -max $port_budget $bank_inputs
-set_input_delay {*}$outside -min 0 $bank_inputs
+set_input_delay {*}$outside -min $port_hold $bank_inputs
 set_output_delay {*}$outside -max $port_budget $bank_outputs
 set_output_delay {*}$outside -min 0 $bank_outputs
 
@@ -55,7 +61,7 @@ set_output_delay {*}$outside -min 0 $bank_outputs
 set axi_inputs [get_ports {axi_awready axi_wready axi_bvalid axi_bid[*] axi_bresp[*] axi_arready axi_rvalid axi_rid[*] axi_rdata[*] axi_rresp[*] axi_rlast}]
 set axi_outputs [get_ports {axi_awvalid axi_awid[*] axi_awaddr[*] axi_awlen[*] axi_awsize[*] axi_awburst[*] axi_awlock axi_awcache[*] axi_awprot[*] axi_awqos[*] axi_awregion[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_wlast axi_bready axi_arvalid axi_arid[*] axi_araddr[*] axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_arlock axi_arcache[*] axi_arprot[*] axi_arqos[*] axi_arregion[*] axi_rready}]
 set_input_delay {*}$outside -max $port_budget $axi_inputs
-set_input_delay {*}$outside -min 0 $axi_inputs
+set_input_delay {*}$outside -min $port_hold $axi_inputs
 set_output_delay {*}$outside -max $port_budget $axi_outputs
 set_output_delay {*}$outside -min 0 $axi_outputs
 
@@ -63,7 +69,7 @@ set_output_delay {*}$outside -min 0 $axi_outputs
 set security_inputs [get_ports {sec_cmd_valid sec_cmd_data[*] sec_ack_ready}]
 set security_outputs [get_ports {sec_cmd_ready sec_ack_valid sec_ack_data[*]}]
 set_input_delay {*}$outside -max $port_budget $security_inputs
-set_input_delay {*}$outside -min 0 $security_inputs
+set_input_delay {*}$outside -min $port_hold $security_inputs
 set_output_delay {*}$outside -max $port_budget $security_outputs
 set_output_delay {*}$outside -min 0 $security_outputs
 
@@ -71,7 +77,7 @@ set_output_delay {*}$outside -min 0 $security_outputs
 set control_inputs [get_ports {rst_n enable table_base[*] table_limit[*]}]
 set control_outputs [get_ports {idle cnt_read_err cnt_write_err}]
 set_input_delay {*}$outside -max $port_budget $control_inputs
-set_input_delay {*}$outside -min 0 $control_inputs
+set_input_delay {*}$outside -min $port_hold $control_inputs
 set_output_delay {*}$outside -max $port_budget $control_outputs
 set_output_delay {*}$outside -min 0 $control_outputs
 

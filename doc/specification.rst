@@ -943,7 +943,17 @@ less 35 ps of setup uncertainty and the clock skew. We give the partition's own
 segment a fixed share and the top the rest. Each partition's SDC uses, for all
 ports but the clock, an input delay and an output delay of 70%
 of the period (778 ps at 1.111 ns), both counted from the mean clock arrival at
-the partition's registers, with a minimum of 0. The same shares hold in shift mode.
+the partition's registers. The same shares hold in shift mode.
+
+The minimum output delay is 0. Inputs other than the scan ports have a minimum
+input delay of 20 ps, so that the outside changes them no earlier than 20 ps
+after the mean arrival. Where a register outside drives the input, its
+clock-to-output gives that (SDFHx1 at FF, 26.8 ps in the kit's tables). Where
+the input comes from a hub port (``axi_*``, ``sec_*``), the top adds the delay
+as hold buffers in its north strip. The first partition trees showed why: with a
+minimum of 0, fetch-and-commit needed a hold buffer on about 500 port inputs,
+and they filled its north-east corner, where the AXI and bank ports enter, to
+over 95% of its area.
 
 .. list-table::
    :header-rows: 1
@@ -1001,8 +1011,7 @@ The partition keeps 1,111 - 778 - 35 = 298 ps for each pin segment:
    * - margin
      - 160
 
-Hold buffers at partition inputs come out of the input segment, which is why it
-has the larger reserve.
+Hold buffers at partition inputs come out of the input segment.
 
 The top then gets, between one partition's output pin and another's input pin,
 ``778 - 298`` less the largest difference between the partitions' mean arrivals.
@@ -1232,6 +1241,36 @@ strips, the channels and the row's ends, about 28,300 um\ :sup:`2` in all. Its
 densest part is the north strip, where the fetch buses of banks 0 and 1 pass
 bank 1 together, 266 wires against about 930 usable horizontal tracks on M2, M4
 and M6 in 20 um.
+
+Outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen as it stands at commit ``1368c58``. A later change to
+``rtl/`` needs a reason from a report, a review or a failing test, and its
+commit names that reason. The outlines below follow from 56% utilization in both
+partitions at that RTL (``scripts/check_floorplan.py`` on the placed databases)
+and are fixed with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline (um)
+     - derivation
+   * - ``ocu_bank``
+     - 71.604 x 142
+     - 3,382 um\ :sup:`2` of scan-inserted cells over 6,041 um\ :sup:`2` left by
+       the four SRAMs and their halos (56.0%), in the row height of 142 um
+   * - ``ocu_fetch``
+     - 51.57 x 136.33
+     - 1,647 um\ :sup:`2` over 2,938 um\ :sup:`2` (56.1%)
+   * - ``ocu_hub``
+     - 384.048 x 192
+     - a south strip of 29.952 um, the row of 142 um and a north strip of
+       20.048 um, and twice that height in width (2.0:1), which holds the
+       row of 354.5 um (four channels of about 4.1 um) and about 15 um at each end
+
+The die area of the top is therefore 73,737 um\ :sup:`2`.
 
 Hold buffers
 ~~~~~~~~~~~~

@@ -17,11 +17,13 @@ sdc = ["constraints/ocu_fetch_shift.sdc"]
 
 # PORT BUDGETS
 # Both sides of every partition port are registered; the outside takes 70% of
-# the period in func (Ownership check hub specification, Partition port budgets).
+# the period in func, and inputs other than scan change no earlier than 20 ps
+# after the mean arrival (Ownership check hub specification, Partition port
+# budgets).
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.778]
+input_ns = [0.02, 0.778]
 output_ns = [0.0, 0.778]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0

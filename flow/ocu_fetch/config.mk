@@ -28,4 +28,8 @@ export CORE_AREA = 1.08 1.08 50.49 135.0
 
 # PLACEMENT
 export SCAN_CHAINS = 4
-export PLACE_DENSITY = 0.68
+# A target density of 0.68 left the north part, where the AXI, security and bank ports enter, at 75 to 100% in 5 um
+# bins after the clock tree and hold repair, and detailed routing did not
+# converge there (runs/partition_routing.rst). At 0.60 the placer spreads the
+# cells close to the 56% average.
+export PLACE_DENSITY = 0.60
