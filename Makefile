@@ -2,13 +2,15 @@ SHELL := /bin/bash
 PYTHON ?= python3
 JOBS ?= 4
 
-.PHONY: all ci lint bench function early model model-test vectors signoff clean
+.PHONY: all ci lint bench function early model model-test vectors clean
 
 all: ci
 
 # FLOW
 include flow/flow.mk
 include flow/hub.mk
+include flow/signoff.mk
+include flow/flat.mk
 
 # RTL AND BENCH
 # Each reset pin feeds both a plain synchroniser and an asynchronously clearing

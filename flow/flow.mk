@@ -21,9 +21,9 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefil
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(call flow_work,$(1)) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) $(FLOW_SETTINGS)
 flow_check = python3 $(FLOW_ROOT)/flow/stamp.py check $(call flow_stamp,$(1),$(2)) \
-  --settings "$(FLOW_SETTINGS) $(filter-out FLOW_CORES=% FLOW_VARIANT=% ROUTE_GATE_%,$(MAKEOVERRIDES))" $(3)
+  --settings "$(FLOW_SETTINGS) $(filter-out FLOW_CORES=% FLOW_VARIANT=% ROUTE_GATE_% HUB_%,$(MAKEOVERRIDES))" $(3)
 flow_write = python3 $(FLOW_ROOT)/flow/stamp.py write $(call flow_stamp,$(1),$(2)) \
-  --settings "$(FLOW_SETTINGS) $(filter-out FLOW_CORES=% FLOW_VARIANT=% ROUTE_GATE_%,$(MAKEOVERRIDES))" $(3)
+  --settings "$(FLOW_SETTINGS) $(filter-out FLOW_CORES=% FLOW_VARIANT=% ROUTE_GATE_% HUB_%,$(MAKEOVERRIDES))" $(3)
 
 # STAGE INPUTS
 flow_settings = $(FLOW_ROOT)/flow/partition.mk $(FLOW_ROOT)/flow/$(1)/config.mk
@@ -51,19 +51,15 @@ flow_route_inputs = --sections ROUTING --outputs $(call flow_results,$(1))/5_2_r
 flow_finish_inputs = --sections CORNERS FINISHING --outputs $(call flow_out,$(1))/final.odb \
   $(call flow_out,$(1))/final.gds --inputs $(call flow_settings,$(1)) $(call flow_stamp,$(1),route) \
   $(FLOW_ROOT)/flow/final_report.tcl $(FLOW_ROOT)/flow/stage_report.tcl
-flow_views_inputs = --outputs $(foreach corner,$(FLOW_VIEW_CORNERS),$(call flow_out,$(1))/views/$(1)_$(corner).lib) \
-  $(call flow_out,$(1))/views/$(1).lef --inputs $(call flow_stamp,$(1),finish) \
-  $(FLOW_ROOT)/constraints/$(1).sdc $(FLOW_ROOT)/constraints/$(1)_func.sdc $(FLOW_ROOT)/flow/partition_views.tcl
 
 # Detailed routing starts only from a global route without overflow, which the
 # router itself refuses, and with setup within this much of met at the slow
 # corner.
 ROUTE_GATE_SETUP_PS ?= -20
-FLOW_VIEW_CORNERS = SS TT FF
 
 define FLOW_PARTITION_RULES
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) ci-place-$(1) check-floorplan-$(1) clean-$(1)
-.PHONY: cts-$(1) grt-$(1) route-$(1) finish-$(1) views-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) finish-$(1)
 
 # SYNTHESIS
 synth-$(1):
@@ -126,15 +122,6 @@ finish-$(1): route-$(1)
 	  cp $(call flow_results,$(1))/6_final.gds $(call flow_out,$(1))/final.gds && \
 	  $(call flow_write,$(1),finish,$(call flow_finish_inputs,$(1))); }
 
-# VIEWS: LEF, and Liberty at each corner in a session of its own
-views-$(1): finish-$(1)
-	@$(call flow_check,$(1),views,$(call flow_views_inputs,$(1))) || { \
-	  $(foreach corner,$(FLOW_VIEW_CORNERS),$(call flow_orfs,$(1)) run \
-	    RUN_SCRIPT=$(FLOW_ROOT)/flow/partition_views.tcl RUN_LOG_NAME_STEM=views_$(corner) \
-	    VIEW_CORNER=$(corner) VIEW_OUT=$(call flow_out,$(1))/views \
-	    VIEW_SDC=$(FLOW_ROOT)/constraints/$(1)_func.sdc && ) \
-	  $(call flow_write,$(1),views,$(call flow_views_inputs,$(1))); }
-
 # CHECKS
 # CHECK_ARGS='--set MAX_ROUTING_LAYER=M7', from the environment, shows the check failing on a
 # wrong setting.
@@ -154,7 +141,7 @@ clean-$(1):
 	rm -rf $(call flow_results,$(1)) $(call flow_logs,$(1)) $(call flow_reports,$(1)) \
 	  $(call flow_work,$(1))/objects/asap7/$(1)/$(FLOW_VARIANT) $(call flow_out,$(1))/stamps \
 	  $(call flow_out,$(1))/synth.v $(call flow_out,$(1))/placed.odb \
-	  $(call flow_out,$(1))/final.odb $(call flow_out,$(1))/final.gds $(call flow_out,$(1))/views
+	  $(call flow_out,$(1))/final.odb $(call flow_out,$(1))/final.gds
 endef
 
 $(foreach partition,$(FLOW_PARTITIONS),$(eval $(call FLOW_PARTITION_RULES,$(partition))))

@@ -1,7 +1,15 @@
 HUB = ocu_hub
 HUB_VIEWS = $(FLOW_ROOT)/build/views
 HUB_CORNERS = SS TT FF
-HUB_VIEW_SOURCE ?= 3_place
+# The views come from each partition's routed database (6_final, with its
+# extracted parasitics), or from the stage that HUB_VIEW_SOURCE_<partition>
+# names (3_place, 4_cts, 5_1_grt) while that is not built. From the tree on,
+# they carry the partition's own clock latency.
+HUB_VIEW_SOURCE ?= 6_final
+hub_view_source = $(or $(HUB_VIEW_SOURCE_$(1)),$(HUB_VIEW_SOURCE))
+hub_view_stage = $(patsubst 3_place,place,$(patsubst 4_cts,cts,$(patsubst 5_1_grt,grt,$(patsubst 6_final,finish,$(call hub_view_source,$(1))))))
+hub_view_spef = $(if $(filter 6_final,$(call hub_view_source,$(1))),$(call flow_results,$(1))/6_final.spef)
+hub_view_tree = $(if $(filter 3_place,$(call hub_view_source,$(1))),0,1)
 
 # RVT cells stay out of the top's netlist: they are read only for the port
 # drivers of the constraints.
@@ -13,9 +21,14 @@ hub_orfs = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(HUB)/config.mk WORK_HOME=$(call flow_work,$(HUB)) \
   OCU_VIEWS=$(HUB_VIEWS) NUM_CORES=$(FLOW_CORES) $(HUB_SETTINGS)
 hub_check = python3 $(FLOW_ROOT)/flow/stamp.py check $(call flow_stamp,$(HUB),$(1)) \
-  --settings "$(HUB_SETTINGS) $(filter-out FLOW_CORES=%,$(MAKEOVERRIDES))" $(2)
+  --settings "$(HUB_SETTINGS) $(filter-out FLOW_CORES=% HUB_KEEP_VIEWS=% ROUTE_GATE_%,$(MAKEOVERRIDES))" $(2)
 hub_write = python3 $(FLOW_ROOT)/flow/stamp.py write $(call flow_stamp,$(HUB),$(1)) \
-  --settings "$(HUB_SETTINGS) $(filter-out FLOW_CORES=%,$(MAKEOVERRIDES))" $(2)
+  --settings "$(HUB_SETTINGS) $(filter-out FLOW_CORES=% HUB_KEEP_VIEWS=% ROUTE_GATE_%,$(MAKEOVERRIDES))" $(2)
+
+# The top's floorplan builds the partition views first. HUB_KEEP_VIEWS=1 takes
+# the views in build/views as they stand and leaves the partitions' own stages
+# alone, so that the top can be run while the partitions are being rebuilt.
+hub_view_targets = $(if $(HUB_KEEP_VIEWS),,$(addprefix top-views-,$(FLOW_PARTITIONS)))
 
 # STAGE INPUTS
 hub_config = $(FLOW_ROOT)/flow/$(HUB)/config.mk
@@ -32,8 +45,23 @@ hub_floorplan_inputs = --sections CORNERS FLOORPLAN --outputs $(hub_results)/2_f
 hub_place_inputs = --sections PLACEMENT --outputs $(hub_results)/3_place.odb \
   --inputs $(hub_config) $(call flow_stamp,$(HUB),floorplan) \
   $(FLOW_ROOT)/flow/$(HUB)/scan_stitch.tcl $(FLOW_ROOT)/flow/resize_hook.tcl $(FLOW_ROOT)/flow/place_report.tcl
+hub_clock_report = $(FLOW_ROOT)/flow/stage_report.tcl $(FLOW_ROOT)/flow/$(HUB)/clock_report.tcl \
+  $(FLOW_ROOT)/flow/$(HUB)/clock_views.tcl
+hub_cts_inputs = --sections CORNERS "CLOCK TREE" --outputs $(hub_results)/4_cts.odb \
+  --inputs $(hub_config) $(call flow_stamp,$(HUB),place) $(wildcard $(FLOW_ROOT)/constraints/$(HUB)*.sdc) \
+  $(FLOW_ROOT)/flow/$(HUB)/clock_tree_pre.tcl $(FLOW_ROOT)/flow/$(HUB)/clock_tree_post.tcl $(hub_clock_report)
+hub_grt_inputs = --sections CORNERS ROUTING --outputs $(hub_results)/5_1_grt.odb \
+  --inputs $(hub_config) $(call flow_stamp,$(HUB),cts) $(FLOW_ROOT)/flow/route_setup.tcl \
+  $(FLOW_ROOT)/flow/$(HUB)/route_setup.tcl $(FLOW_ROOT)/flow/$(HUB)/route_report.tcl $(hub_clock_report)
+hub_route_inputs = --sections ROUTING --outputs $(hub_results)/5_2_route.odb \
+  --inputs $(hub_config) $(call flow_stamp,$(HUB),grt)
+hub_finish_inputs = --sections CORNERS FINISHING --outputs $(call flow_work,$(HUB))/final.odb \
+  $(call flow_work,$(HUB))/final.gds --inputs $(hub_config) $(call flow_stamp,$(HUB),route) \
+  $(FLOW_ROOT)/flow/final_report.tcl $(FLOW_ROOT)/flow/$(HUB)/final_report.tcl $(hub_clock_report) \
+  $(wildcard $(foreach partition,$(FLOW_PARTITIONS),$(call flow_work,$(partition))/final.gds))
 
 .PHONY: synth-$(HUB) floorplan-$(HUB) place-$(HUB) ci-place-$(HUB) check-floorplan-$(HUB) early-$(HUB) clean-$(HUB)
+.PHONY: cts-$(HUB) grt-$(HUB) route-$(HUB) finish-$(HUB)
 
 # SYNTHESIS
 # The partitions are black boxes and no view of them is read, so the top
@@ -53,17 +81,20 @@ hub_view_orfs = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Mak
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(HUB_VIEWS)/$(1) \
   NUM_CORES=$(FLOW_CORES) $(FLOW_SETTINGS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl \
   RUN_LOG_NAME_STEM=views_$(2) VIEW_CORNER=$(2) VIEW_OUT=$(HUB_VIEWS) \
-  VIEW_SOURCE=$(call flow_results,$(1))/$(HUB_VIEW_SOURCE).odb VIEW_SDC=$(FLOW_ROOT)/constraints/$(1)_func.sdc
+  VIEW_SOURCE=$(call flow_results,$(1))/$(call hub_view_source,$(1)).odb VIEW_SPEF=$(call hub_view_spef,$(1)) \
+  VIEW_TREE=$(call hub_view_tree,$(1)) \
+  VIEW_SDC=$(FLOW_ROOT)/constraints/$(1)_func.sdc
 
 define HUB_VIEW_RULES
 hub_view_inputs_$(1) = --outputs $(foreach corner,$(HUB_CORNERS),$(HUB_VIEWS)/$(1)_$(corner).lib) \
-  $(HUB_VIEWS)/$(1).lef --inputs $(call flow_results,$(1))/$(HUB_VIEW_SOURCE).odb $(FLOW_ROOT)/flow/views.tcl \
+  $(HUB_VIEWS)/$(1).lef --inputs $(call flow_results,$(1))/$(call hub_view_source,$(1)).odb $(call hub_view_spef,$(1)) \
+  $(FLOW_ROOT)/flow/views.tcl \
   $(FLOW_ROOT)/constraints/$(1).sdc $(FLOW_ROOT)/constraints/$(1)_func.sdc
 
 .PHONY: top-views-$(1)
-top-views-$(1): place-$(1)
-	@test -f $(call flow_results,$(1))/$(HUB_VIEW_SOURCE).odb || { \
-	  echo "top-views-$(1): $(call flow_results,$(1))/$(HUB_VIEW_SOURCE).odb is missing"; exit 1; }
+top-views-$(1): $(call hub_view_stage,$(1))-$(1)
+	@test -f $(call flow_results,$(1))/$(call hub_view_source,$(1)).odb || { \
+	  echo "top-views-$(1): $(call flow_results,$(1))/$(call hub_view_source,$(1)).odb is missing"; exit 1; }
 	@python3 $(FLOW_ROOT)/flow/stamp.py check $(HUB_VIEWS)/stamps/$(1) $$(hub_view_inputs_$(1)) || { \
 	  $(foreach corner,$(HUB_CORNERS),$(call hub_view_orfs,$(1),$(corner)) && ) \
 	  python3 $(FLOW_ROOT)/flow/stamp.py write $(HUB_VIEWS)/stamps/$(1) $$(hub_view_inputs_$(1)); }
@@ -72,7 +103,7 @@ endef
 $(foreach partition,$(FLOW_PARTITIONS),$(eval $(call HUB_VIEW_RULES,$(partition))))
 
 # FLOORPLAN: netlist with scan flops, outline, partitions and pins, taps, grid
-floorplan-$(HUB): synth-$(HUB) $(addprefix top-views-,$(FLOW_PARTITIONS))
+floorplan-$(HUB): synth-$(HUB) $(hub_view_targets)
 	@$(call hub_check,floorplan,$(hub_floorplan_inputs)) || { \
 	  cp $(FLOW_ROOT)/constraints/$(HUB)_flow.sdc $(hub_results)/1_2_yosys.sdc && \
 	  $(hub_orfs) do-1_synth do-2_1_floorplan && \
@@ -92,6 +123,34 @@ place-$(HUB): floorplan-$(HUB)
 	  $(hub_orfs) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
 	  $(call hub_write,place,$(hub_place_inputs)); }
 
+# CLOCK TREE: the flops' tree, the trunk to the partitions, constraints again, setup and hold repair
+cts-$(HUB): place-$(HUB)
+	@$(call hub_check,cts,$(hub_cts_inputs)) || { \
+	  $(hub_orfs) do-4_1_cts do-4_cts && \
+	  $(call hub_write,cts,$(hub_cts_inputs)); }
+
+# ROUTING: global route with its repair, then detailed route once the gate passes
+grt-$(HUB): cts-$(HUB)
+	@$(call hub_check,grt,$(hub_grt_inputs)) || { \
+	  $(hub_orfs) do-5_1_grt && \
+	  $(call hub_write,grt,$(hub_grt_inputs)); }
+
+route-$(HUB): grt-$(HUB)
+	@python3 $(FLOW_ROOT)/flow/route_gate.py --setup-ps $(ROUTE_GATE_SETUP_PS) \
+	  $(call flow_reports,$(HUB))/5_1_grt.figures $(call flow_logs,$(HUB))/5_1_grt.log
+	@$(call hub_check,route,$(hub_route_inputs)) || { \
+	  $(hub_orfs) do-5_2_route && \
+	  $(call hub_write,route,$(hub_route_inputs)); }
+
+# FINISHING: filler cells, final database with extracted parasitics, GDS
+finish-$(HUB): route-$(HUB)
+	@$(call hub_check,finish,$(hub_finish_inputs)) || { \
+	  $(hub_orfs) do-5_3_fillcell do-5_route do-5_route.sdc \
+	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	  cp $(hub_results)/6_final.odb $(call flow_work,$(HUB))/final.odb && \
+	  cp $(hub_results)/6_final.gds $(call flow_work,$(HUB))/final.gds && \
+	  $(call hub_write,finish,$(hub_finish_inputs)); }
+
 # CHECKS
 check-floorplan-$(HUB): place-$(HUB)
 	openroad -no_init -exit -python $(FLOW_ROOT)/scripts/check_floorplan.py \
@@ -109,4 +168,5 @@ early-$(HUB): synth-$(HUB)
 
 clean-$(HUB):
 	rm -rf $(call flow_work,$(HUB))/results $(call flow_work,$(HUB))/logs \
-	  $(call flow_work,$(HUB))/reports $(call flow_work,$(HUB))/objects $(call flow_work,$(HUB))/stamps
+	  $(call flow_work,$(HUB))/reports $(call flow_work,$(HUB))/objects $(call flow_work,$(HUB))/stamps \
+	  $(call flow_work,$(HUB))/final.odb $(call flow_work,$(HUB))/final.gds

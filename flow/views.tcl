@@ -12,18 +12,29 @@ read_db $::env(VIEW_SOURCE)
 set block [ord::get_db_block]
 set design [$block getName]
 
+# PARASITICS
+# They are read first, so that the port budgets count from the mean arrival
+# of the tree with its wires.
+if {$::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  source $::env(SET_RC_TCL)
+  estimate_parasitics -placement
+}
+
 # CONSTRAINTS WITHOUT PORT DRIVERS
 # write_timing_model counts the clock port's driving cell into every arc, so
 # the partition's own constraints are read with set_driving_cell left out.
+# Once the tree is built, the port budgets count from its mean arrival.
+set ::clock_tree_built $::env(VIEW_TREE)
 rename set_driving_cell views_set_driving_cell
 proc set_driving_cell {args} {}
 read_sdc $::env(VIEW_SDC)
 rename set_driving_cell {}
 rename views_set_driving_cell set_driving_cell
-
-# PARASITICS
-source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+if {$::env(VIEW_TREE)} {
+  set_propagated_clock [all_clocks]
+}
 
 # TIED OUTPUTS
 # An output that a tie cell drives, through port buffers or not, gets no arc
@@ -65,7 +76,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # VIEWS
-# The clocks stay ideal until the partition has its tree.
+# The model holds the partition's own tree from its clock pin on. Before the
+# tree is built the clocks stay ideal.
 set_clock_latency -source 0 [all_clocks]
 file mkdir $::env(VIEW_OUT)
 set lib_file $::env(VIEW_OUT)/${design}_$corner.lib

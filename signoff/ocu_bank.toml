@@ -31,7 +31,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 7.0]
+input_ns = [0.02, 7.0]
 output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
@@ -55,3 +55,14 @@ model = ["macros/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_256x34"
 model = ["macros/fakeram7_256x34.sv"]
+
+# MEMORIES OF THE OTHER PARTITIONS
+# The partition is tested where it stands, in the hub's testbench, which builds
+# every memory of the hub.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["macros/fakeram7_64x28.sv"]

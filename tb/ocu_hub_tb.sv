@@ -504,6 +504,7 @@ module ocu_hub_tb;
     #(0.17);
     rst_n = 1;
     hub_in_reset = 0;
+    hub_reset_released = 1;
     rst_released_at = cycle;
   endtask
 

@@ -24,6 +24,7 @@ package ocu_tb_pkg;
   int errors;
   bit vectors_mode;
   bit hub_in_reset;
+  bit hub_reset_released;  // the first hub reset has ended
   bit trace;
 
   function automatic void fail(string message);

@@ -34,7 +34,9 @@ module ocu_tb_requester #(
     if (req_valid && !req_ready) begin
       stalled_offers[PORT]++;
     end
-    if (rsp_valid && rsp_ready) begin
+    // A netlist's random start can show a response before the first reset
+    // has acted, which is not judged.
+    if (rsp_valid && rsp_ready && hub_reset_released) begin
       sb_response(PORT, rsp_data);
     end
 

@@ -45,9 +45,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(OCU_VIEWS)/ocu_bank_FF.lib $(OCU_
 # FLOORPLAN
 # Height: a south strip of 29.952 um, the partition row of 142 um and a north
 # strip of 20.048 um. The width is twice the height. It holds the row of four
-# banks and fetch-and-commit (about 341 um with the partitions' present
-# outlines, which the floorplan takes from their views), four channels of
-# about 4.1 um, and the rest is split between both ends of the row.
+# banks and fetch-and-commit (about 338 um with the partitions' present
+# outlines, which the floorplan takes from their views), channels of about
+# 4 um between banks and 8 um beside fetch-and-commit (floorplan.py), and the
+# rest is split between both ends of the row.
 export DIE_AREA = 0 0 384.048 192.0
 export CORE_AREA = 1.08 1.08 382.968 190.89
 export PRE_FLOORPLAN_TCL = $(OCU_ROOT)/flow/ocu_hub/scan_replace.tcl
@@ -67,3 +68,37 @@ export SCAN_DOMAINS = clk:5 pclk:1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
+
+# CLOCK TREE
+# The tree builder makes the tree of the top's flops with BUFx12 buffers,
+# estimated on M5. The partition clock pins hang on a trunk of their own from
+# a root buffer under the clock pin, with this many um between its buffers
+# on the longest run, and it runs this far below the partition row. Pad
+# buffers balance the trunk and set the flops against the partition sinks,
+# at most this many in each step (clock_tree_post.tcl).
+export PRE_CTS_TCL = $(OCU_ROOT)/flow/ocu_hub/clock_tree_pre.tcl
+export POST_CTS_TCL = $(OCU_ROOT)/flow/ocu_hub/clock_tree_post.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export HUB_TRUNK_SPACING = 45
+export HUB_TRUNK_ROW_BELOW = 4
+export HUB_CLOCK_PADS_MAX = 40
+# The flow's own repair would run before the constraints are read again with
+# the tree built; clock_tree_post.tcl repairs after that instead.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TREE_SDC = $(OCU_ROOT)/constraints/ocu_hub_flow.sdc
+export HOLD_SLACK_MARGIN = 5
+
+# ROUTING
+# Over the partitions only M7 is left to the top, so less of it is kept back
+# than of the layers below, which keep the platform's quarter. The mirrored
+# banks' M3 pins get tracks of their own (route_setup.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(OCU_ROOT)/flow/ocu_hub/route_setup.tcl
+export GLOBAL_ROUTE_RESERVE = M7 0.1
+export POST_GLOBAL_ROUTE_TCL = $(OCU_ROOT)/flow/ocu_hub/route_report.tcl
+
+# FINISHING
+# A partition enters the GDS from its own final GDS once it is finished.
+# Until then it stays an empty cell, as the SRAMs inside it do.
+export ADDITIONAL_GDS = $(wildcard $(OCU_ROOT)/build/ocu_bank/final.gds $(OCU_ROOT)/build/ocu_fetch/final.gds)
+export GDS_ALLOW_EMPTY = fakeram.*|ocu_bank|ocu_fetch
+export POST_FINAL_REPORT_TCL = $(OCU_ROOT)/flow/ocu_hub/final_report.tcl

@@ -5,6 +5,7 @@ from openroad import Design, Tech
 
 HALO = 2.0  # um around every partition, kept free of rows and cells
 CHANNEL = 4.0  # um at least between partitions: two halos, so no row lies in a channel
+FETCH_CHANNEL = 8.0  # um beside u_fetch, whose side edges take the bank buses
 SOUTH_STRIP = 29.952  # um to the partition row, a multiple of 0.192 so that M4 and M6 pins stay on tracks
 TRACK = {"M3": (0.009, 0.036), "M4": (0.012, 0.048), "M5": (0.012, 0.048),
          "M6": (0.016, 0.064), "M7": (0.016, 0.064)}
@@ -108,6 +109,10 @@ def place_partition(inst, x, y, orient):
 # 3 are mirrored, so that the fetch pins, at the north-east corner of the
 # bank's own layout, face fetch-and-commit in every copy. The row is centred in
 # the die.
+# Fetch-and-commit takes 266 bank bus pins on each side edge, all within 21 um
+# below its top, and every one of those nets comes down the channel beside it
+# from the north strip. In 4 um channels they overflowed at global routing,
+# since only M3, M5 and M7 run down a channel, so these two channels are 8 um.
 # An unmirrored partition keeps its M3 and M5 pins on tracks when its x is a
 # multiple of 0.144 um. A mirrored bank can have only one of the two on
 # tracks, since no mirror axis maps the M3 and the M5 track grids both onto
@@ -119,12 +124,14 @@ widths = [inst.getMaster().getWidth() / dbu for inst in insts]
 height = max(inst.getMaster().getHeight() / dbu for inst in insts)
 if SOUTH_STRIP + height > die_height:
     raise SystemExit("floorplan: the die is too short for the partition row")
-west = (die_width - sum(widths) - CHANNEL * (len(row) - 1)) / 2
+channels = [FETCH_CHANNEL if "u_fetch" in (row[index][0], row[index + 1][0]) else CHANNEL
+            for index in range(len(row) - 1)] + [0.0]
+west = (die_width - sum(widths) - sum(channels)) / 2
 if west < HALO + core.xMin() / dbu:
     raise SystemExit("floorplan: the die is too narrow for the partition row")
 x = west
 boxes = {}
-for inst, (name, orient), width in zip(insts, row, widths):
+for inst, (name, orient), width, channel in zip(insts, row, widths, channels):
     if orient == "R0":
         x = snap_up(x, 0.144)
     else:
@@ -134,8 +141,8 @@ for inst, (name, orient), width in zip(insts, row, widths):
     left = x
     x = place_partition(inst, left, SOUTH_STRIP, orient)
     boxes[name] = (left, x)
-    x += CHANNEL
-if x - CHANNEL > die_width - HALO - core.xMin() / dbu:
+    x += channel
+if x > die_width - HALO - core.xMin() / dbu:
     raise SystemExit("floorplan: the partition row runs past the die")
 
 # REQUESTER PORTS ON THE SOUTH EDGE

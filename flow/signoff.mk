@@ -1,0 +1,64 @@
+# SIGN-OFF OF EVERY LEVEL
+# make signoff builds every level to GDS, runs the sign-off command on each
+# and the project's own checks, and prints one line a step. A failing step
+# does not stop the others; the summary fails if any step did.
+SIGNOFF_CORES ?= 8
+SIGNOFF_OUT = $(FLOW_ROOT)/build/signoff
+SIGNOFF_STEPS = signoff-ocu_bank signoff-ocu_fetch signoff-ocu_hub \
+  own-reset-x own-scan-ocu_bank own-scan-ocu_fetch own-scan-ocu_hub \
+  own-targets-ocu_bank own-targets-ocu_fetch own-targets-ocu_hub \
+  own-floorplan-ocu_bank own-floorplan-ocu_fetch own-flat-timing
+FINAL_STAGE = 6_final
+
+# A step's command runs with its output in STEP.log, and its exit status goes
+# to STEP.status, which the summary reads.
+signoff_step = mkdir -p $(SIGNOFF_OUT)/steps && \
+  { ( $(2) ) > $(SIGNOFF_OUT)/steps/$(1).log 2>&1; status=$$?; \
+    echo $$status > $(SIGNOFF_OUT)/steps/$(1).status; tail -n 3 $(SIGNOFF_OUT)/steps/$(1).log; \
+    exit $$status; }
+
+.PHONY: signoff signoff-steps $(SIGNOFF_STEPS)
+
+signoff:
+	rm -rf $(SIGNOFF_OUT)/steps
+	-$(MAKE) --no-print-directory -k signoff-steps
+	$(PYTHON) scripts/signoff_summary.py $(SIGNOFF_OUT)/steps $(SIGNOFF_STEPS)
+
+signoff-steps: $(SIGNOFF_STEPS)
+
+# SIGN-OFF COMMAND
+# The top's levels check reads the partitions' runs, so they go first.
+signoff-ocu_bank: finish-ocu_bank
+	@$(call signoff_step,$@,signoff run signoff/ocu_bank.toml -j $(SIGNOFF_CORES) --record)
+
+signoff-ocu_fetch: finish-ocu_fetch
+	@$(call signoff_step,$@,signoff run signoff/ocu_fetch.toml -j $(SIGNOFF_CORES) --record)
+
+signoff-ocu_hub: finish-ocu_hub | signoff-ocu_bank signoff-ocu_fetch
+	@$(call signoff_step,$@,signoff run signoff/ocu_hub.toml -j $(SIGNOFF_CORES) --record)
+
+# OWN CHECKS ON THE ROUTED LEVELS
+own-reset-x:
+	@$(call signoff_step,$@,$(PYTHON) scripts/check_reset_x.py)
+
+own-scan-ocu_bank own-scan-ocu_fetch: own-scan-%: finish-%
+	@$(call signoff_step,$@,$(PYTHON) scripts/scan_shift.py $* --stage $(FINAL_STAGE))
+
+own-scan-ocu_hub: finish-ocu_hub
+	@$(call signoff_step,$@,$(PYTHON) scripts/scan_shift.py ocu_hub --stage $(FINAL_STAGE))
+
+own-targets-ocu_bank own-targets-ocu_fetch: own-targets-%: finish-%
+	@$(call signoff_step,$@,openroad -no_init -exit -python scripts/check_targets.py \
+	  build/$*/results/asap7/$*/base/$(FINAL_STAGE).odb)
+
+own-targets-ocu_hub: finish-ocu_hub
+	@$(call signoff_step,$@,openroad -no_init -exit -python scripts/check_targets.py \
+	  build/ocu_hub/results/asap7/ocu_hub/base/$(FINAL_STAGE).odb)
+
+# Utilization is measured on the placed database, before the tree and repair.
+own-floorplan-ocu_bank own-floorplan-ocu_fetch: own-floorplan-%: finish-%
+	@$(call signoff_step,$@,openroad -no_init -exit -python scripts/check_floorplan.py \
+	  --config flow/$*/config.mk build/$*/results/asap7/$*/base/3_place.odb)
+
+own-flat-timing: signoff-ocu_hub
+	@$(call signoff_step,$@,$(MAKE) --no-print-directory flat-timing)

@@ -1,0 +1,3 @@
+module ocu_fetch (clk);
+  input clk;
+endmodule
