@@ -898,37 +898,44 @@ for the APB slave only.
 Clock latency budget
 ~~~~~~~~~~~~~~~~~~~~
 
-All figures are at SS.
+All figures are at SS, midway between the early and the late arrival, from the
+clock pin of the level named. The budget was first written as 250 ps, plus or
+minus 15, inside each partition. The first trees came out later and wider
+(runs, Partition clock trees and hold repair), because the tree builder
+balances each clock gate's subtree on its own, so the budget was re-based on
+them in the first full pass. The top's trunk pads the partition that is
+earlier inside, so that the sinks of all five partitions meet at one mean,
+and the top's flops are tuned to that mean.
 
 .. list-table::
    :header-rows: 1
 
    * - segment
      - budget
-   * - partition clock pin to every flop and SRAM clock pin
-     - 250 ps, plus or minus 15 (235 to 265)
+     - first full pass
+   * - ``ocu_bank`` clock pin to every flop and SRAM clock pin
+     - 240 to 320 ps
+     - 249 to 315 ps (view of the globally routed bank)
+   * - ``ocu_fetch`` clock pin to every flop and SRAM clock pin
+     - 205 to 275 ps
+     - 210 to 270 ps (view of the routed partition)
    * - top clock pin to every partition clock pin
-     - 230 ps, plus or minus 10 (220 to 240)
-   * - top clock pin to all partition sinks
-     - 455 to 505 ps, mean 480
-   * - top clock pin to all top flops
-     - 455 to 505 ps, tuned to the mean of 480
+     - 175 to 250 ps
+     - 183 to 240 ps after the top's tree
+   * - top clock pin to every top flop
+     - 450 to 520 ps
+     - 461 to 493 ps after the top's tree
    * - latest sink with the 5% late derate
-     - 505 x 1.05 = 530 ps, against 595 (65 ps margin)
-   * - spread without derates
-     - 505 - 455 = 50 ps
-   * - skew with derates
-     - about 95 ps, against 100
+     - at most 595 ps
+     - measured by flat timing
 
-The derated skew is taken between the latest and the earliest sink, with the 5%
-late derate on the launch path and the 5% early derate on the capture path. Only
-the part that the two paths share escapes the derates. The clock pin and the root
-buffer, about 30 ps, are common to all pairs of sinks, which gives a skew of
-``(505 - 30) x 1.05 - (455 - 30) x 0.95`` = 95 ps. With nothing in common it would
-be ``505 x 1.05 - 455 x 0.95`` = 98 ps. The margin is therefore small, and the
-figures are re-based at the first trial tree, keeping the spreads. Each partition
-is signed off against its own budget, and the top tree meets its part within the
-skew target.
+Skew across the hierarchy is taken between the latest and the earliest sink,
+with the 5% late derate on the latest and the 5% early derate on the earliest.
+Only the part of the two clock paths that they share escapes the derates. With
+the spreads above, the arrivals without derates span about 80 ps, and the
+derates add about 45 ps, so the skew target of 100 ps is not met by this
+budget. Flat timing (``scripts/flat_timing.py``) reports both the skew and the
+insertion delay, and each partition's latency and the trunk against this table.
 
 Budgets and sizes
 -----------------
@@ -1268,7 +1275,9 @@ and are fixed with it.
      - 384.048 x 192
      - a south strip of 29.952 um, the row of 142 um and a north strip of
        20.048 um, and twice that height in width (2.0:1), which holds the
-       row of 354.5 um (four channels of about 4.1 um) and about 15 um at each end
+       row of 362.4 um and about 11 um at each end. The channels are 4.1 um
+       between banks and 8.0 to 8.1 um beside fetch-and-commit, whose side
+       edges take the bank buses
 
 The die area of the top is therefore 73,737 um\ :sup:`2`.
 

@@ -101,3 +101,58 @@ way through its first pass, so the run was stopped and the ECO stage was not
 kept. The slew misses stand in ``signoff/pending``. The fix that follows is a
 margin of 15% on slew and capacitance in the flow's own repairs before
 detailed routing (``SLEW_MARGIN``, ``CAP_MARGIN``); it has not been run yet.
+
+Bank routed
+-----------
+
+The bank, placed at 0.60 with the 20 ps input floor, routed clean in 2 h 49
+min at seven threads. Its violations fell more slowly than fetch-and-commit's
+in the first passes, since it has twice the cells at the same pin density
+(13 to 19 pins per um2 in 5 um bins)::
+
+   [INFO DRT-0199]   Number of violations = 8513.
+   [INFO DRT-0199]   Number of violations = 1332.
+   [INFO DRT-0199]   Number of violations = 983.
+   [INFO DRT-0199]   Number of violations = 51.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0950] 6_final: setup WNS 16.1 ps, TNS 0.0 ps (slow); hold WNS 1.4 ps (fast); 3761.1 um2 of cells, hold buffers 4.32%
+   [INFO FLW-0951] 6_final: clock at SS 264.7 to 317.0 ps, mean 294.8, skew 52.3 ps over 4267 sinks, 37.7 ps of it at the pin
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS (SS)
+     - hold WNS (FF)
+     - hold buffers
+     - first pass, violations
+     - detailed route
+   * - ``ocu_fetch``, density 0.68, input floor 0
+     - -4.6 ps at global route
+     - +9.1 ps
+     - 8.5%
+     - 10,831
+     - 1,129 after six passes, stopped
+   * - ``ocu_fetch``, density 0.60, floor 20 ps
+     - +19.2 ps routed
+     - +2.1 ps
+     - 4.9%
+     - 7,693
+     - 0 after nine passes, 1 h 22 min
+   * - ``ocu_bank``, density 0.68, input floor 0
+     - -0.9 ps at global route
+     - +5.0 ps
+     - 4.3%
+     - 8,815
+     - 2,998 in the second pass, stopped
+   * - ``ocu_bank``, density 0.60, floor 20 ps
+     - +16.1 ps routed
+     - +1.4 ps
+     - 4.3%
+     - 8,513
+     - 0 after eight passes, 2 h 49 min
+
+The flow's figures above come from its own extraction at the end of the
+finishing stage. The sign-off figures are in signoff.csv.

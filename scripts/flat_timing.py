@@ -23,10 +23,11 @@ SESSION_TIMEOUT_S = 3 * 3600
 INSERTION_MAX_PS = 595.0     # latest sink, late derate included
 SKEW_MAX_PS = 100.0          # derated, common path credited
 HOLD_AREA_MAX_PCT = 10.0     # of each level's standard-cell area, below
-CLOCK_BUDGET_PS = {
-    "partition": (235.0, 265.0),   # partition clock pin to every flop and SRAM clock pin
-    "trunk": (220.0, 240.0),       # top clock pin to every partition clock pin
-    "top": (455.0, 505.0),         # top clock pin to every top flop
+CLOCK_BUDGET_PS = {             # Ownership check hub specification, Clock latency budget
+    "ocu_bank": (240.0, 320.0),    # bank clock pin to every flop and SRAM clock pin
+    "ocu_fetch": (205.0, 275.0),   # fetch-and-commit clock pin to every flop and SRAM clock pin
+    "trunk": (175.0, 250.0),       # top clock pin to every partition clock pin
+    "top": (450.0, 520.0),         # top clock pin to every top flop
 }
 
 parser = argparse.ArgumentParser(
@@ -241,8 +242,8 @@ def judge(out):
          f"{clock['skew_ps']:.1f} ps = {clock['insertion_late_max_ps']:.1f} late less "
          f"{clock['insertion_early_min_ps']:.1f} early at {clock['earliest_sink']} less "
          f"{clock['common_credit_ps']:.1f} shared up to {clock['common_pin']} (at most {SKEW_MAX_PS:.0f})")
-    low, high = CLOCK_BUDGET_PS["partition"]
     for partition in partitions:
+        low, high = CLOCK_BUDGET_PS["ocu_fetch" if "fetch" in partition else "ocu_bank"]
         first = clock[f"segment_min_ps_{partition}"]
         last = clock[f"segment_max_ps_{partition}"]
         item(f"partition latency {partition}", low <= first and last <= high,

@@ -66,3 +66,10 @@ model = ["macros/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["macros/fakeram7_64x28.sv"]
+
+# CONSTANT PORTS
+[[allow]]
+what = "constant_output"
+names = ["rsp_data[30]", "rsp_data[31]", "rsp_data[32]", "rsp_data[33]", "rsp_data[34]",
+  "rsp_data[35]", "rsp_data[36]", "rsp_data[37]", "rsp_data[38]", "rsp_data[39]"]
+reason = "reserved bits of the 40-bit response, driven 0 (Ownership check hub specification, Response)"

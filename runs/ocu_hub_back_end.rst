@@ -1,0 +1,53 @@
+Top level: clock tree, routing and GDS
+======================================
+
+Placed views
+------------
+
+The top's stages were first run with views written from the placed
+partitions. In those views the partition clock pin carried the whole
+unbuffered clock net of the partition (853 fF for the bank, 623 fF for
+fetch-and-commit), so the last trunk buffer took 366 ps and a slew of 1.1 ns
+to drive it. The partition pins came at 651 to 663 ps after the tree and 676
+to 707 ps after global routing, the top's flops were padded to match them, and
+hold repair filled 10.05% of the top's cell area. None of these figures says
+anything about the real trees, and the run was stopped during detailed
+routing. It showed two faults that the later runs keep fixes for:
+
+- The M3 pins of the mirrored banks (``u_bank2``, ``u_bank3``) lie 6 nm off the
+  top's M3 tracks, and pin access failed on them
+  (``[ERROR DRT-0073] No access point for u_bank2/chg_entry[11]``). No mirror
+  axis puts both the M3 and the M5 pins of a bank on the top's tracks, so
+  ``flow/ocu_hub/route_setup.tcl`` adds an M3 track through each such pin
+  (156 tracks). Pins placed for mirroring in the bank would remove the need.
+- With channels of 4 um beside ``u_fetch``, global routing overflowed
+  (``[ERROR GRT-0116]``, total overflow 1,954). Fetch-and-commit takes 266
+  bank-bus pins on each side edge within 21 um of its top, and those nets come
+  down the channels from the north strip on M3, M5 and M7 only. The two
+  channels beside it are now 8 um, inside the limit of 10 um.
+
+Views of the trees
+------------------
+
+The next run took fetch-and-commit's view from its routed database and the
+bank's from its global route, which was then the latest bank database with a
+tree. The views carry each partition's tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` on the clock pin. The trunk now balances the
+partitions on their sinks, the pin's arrival plus the midpoint of the view's
+tree, rather than on the pins::
+
+   [INFO FLW-0973] u_bank0/clk: view tree 249.5 to 315.3 ps, first clock-to-output 371.4 ps, latency taken 282.4 ps
+   [INFO FLW-0973] u_fetch/clk: view tree 210.3 to 269.9 ps, first clock-to-output 328.1 ps, latency taken 240.1 ps
+   [INFO FLW-0972] u_bank0/clk: 0 pad buffers, sinks at 480.0 ps against the latest partition's 480.0 ps
+   [INFO FLW-0972] u_fetch/clk: 4 pad buffers, sinks at 485.4 ps against the latest partition's 480.0 ps
+   [INFO FLW-0974] 9 pad buffers on the flops' tree, flops 2.9 ps from the partition sinks' mean
+   [INFO FLW-0984] 4_cts: partition clock pins at SS 183.1 to 240.2 ps (u_bank0 184.2, u_bank1 187.7, u_bank2 186.8, u_bank3 183.1, u_fetch 240.2), partition sinks' mean 470.3 ps
+   [INFO FLW-0985] 4_cts: top flops at SS 461.0 to 493.3 ps, mean 475.2 ps over 2956
+   [INFO FLW-0950] 4_cts: setup WNS 82.2 ps, TNS 0.0 ps (slow); hold WNS 4.8 ps (fast); 2347.2 um2 of cells, hold buffers 5.22%
+   [INFO FLW-0950] 5_1_grt: setup WNS 51.6 ps, TNS 0.0 ps (slow); hold WNS -0.9 ps (fast); 2351.3 um2 of cells, hold buffers 5.36%
+
+Global routing had no overflow. The routed bank's view, written once the bank
+was finished, holds a tree of 215 to 280 ps, 34 ps earlier than the view that
+the top was balanced on, so the banks' sinks come about 34 ps early against the
+top's flops and fetch-and-commit in this run. The top was not run again with
+that view in this pass.
