@@ -1,11 +1,13 @@
 Runs
 ====
 
-Each row is one run of the flow, with its figures at the slow corner from the
-flow's own reports (placement parasitics, ideal clocks, after ``repair_design``). Hold, overflow and
-DRC count wait for the clock tree and routing. The area is the standard-cell
-area of the run's last database, taps and macros aside. Runs that decided
-something have a record beside this table.
+Each row is one run of the flow, with its setup figures at the slow corner
+and hold at the fast corner, from the flow's own reports at the last stage
+reached: placement parasitics and ideal clocks up to placement, propagated
+clocks from the tree on, and the flow's own extraction once routed. Sign-off's
+figures of the routed levels are in ``signoff.csv``. The area is the
+standard-cell area of the run's last database, taps and macros aside. Runs
+that decided something have a record beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +214,7 @@ something have a record beside this table.
      - partition_first_tree_and_route
    * - first clock tree, then global route
      - ``ocu_fetch``
-     - global route (detailed route running)
+     - global route
      - -4.6
      - -4.6
      - +9.1 (FF)
@@ -220,3 +222,63 @@ something have a record beside this table.
      - not run
      - 2,007
      - partition_first_tree_and_route
+   * - first detailed route, density 0.68
+     - ``ocu_bank``
+     - detailed route, stopped in its second pass
+     - -0.9 (global route)
+     - -0.9
+     - +5.0 (FF)
+     - 0
+     - 2,998 when stopped
+     - 3,751
+     - partition_routing
+   * - first detailed route, density 0.68
+     - ``ocu_fetch``
+     - detailed route, stopped after six passes
+     - -4.6 (global route)
+     - -4.6
+     - +9.1 (FF)
+     - 0
+     - 1,129 when stopped
+     - 2,007
+     - partition_routing
+   * - density 0.60, 20 ps input floor
+     - ``ocu_fetch``
+     - GDS
+     - +19.2
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0
+     - 1,925
+     - partition_routing
+   * - ECO of the routed fetch-and-commit (slew)
+     - ``ocu_fetch``
+     - ECO detailed route, stopped
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - 239,407 a third into the first pass
+     - not kept
+     - partition_routing
+   * - density 0.60, 20 ps input floor
+     - ``ocu_bank``
+     - GDS
+     - +16.1
+     - 0
+     - +1.4 (FF)
+     - 0
+     - 0
+     - 3,761
+     - partition_routing
+   * - top, views of the placed partitions
+     - ``ocu_hub``
+     - detailed route, stopped
+     - +52.1 (global route)
+     - 0
+     - +2.9 (FF)
+     - 0
+     - 6,415 after the first pass
+     - 2,549
+     - ocu_hub_back_end
