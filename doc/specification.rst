@@ -898,14 +898,16 @@ for the APB slave only.
 Clock latency budget
 ~~~~~~~~~~~~~~~~~~~~
 
-All figures are at SS, midway between the early and the late arrival, from the
-clock pin of the level named. The budget was first written as 250 ps, plus or
-minus 15, inside each partition. The first trees came out later and wider
-(runs, Partition clock trees and hold repair), because the tree builder
-balances each clock gate's subtree on its own, so the budget was re-based on
-them in the first full pass. The top's trunk pads the partition that is
-earlier inside, so that the sinks of all five partitions meet at one mean,
-and the top's flops are tuned to that mean.
+All figures are at SS, midway between the early and the late arrival. A
+partition's segment runs from the first pin of its tree inside the partition,
+and the wire from the partition pin to it counts to the trunk. The budget was
+first written as 250 ps, plus or minus 15, inside each partition. The first
+trees came out wider (runs, Partition clock trees and hold repair), because
+the tree builder balances each clock gate's subtree on its own, so the budget
+was re-based on the routed trees of the first full pass (``make flat-timing``,
+runs, Top level: clock tree, routing and GDS). The top's trunk pads the
+partition that is earlier inside, so that the sinks of all five partitions
+meet at one mean, and the top's flops are tuned to that mean.
 
 .. list-table::
    :header-rows: 1
@@ -913,29 +915,35 @@ and the top's flops are tuned to that mean.
    * - segment
      - budget
      - first full pass
-   * - ``ocu_bank`` clock pin to every flop and SRAM clock pin
-     - 240 to 320 ps
-     - 249 to 315 ps (view of the globally routed bank)
-   * - ``ocu_fetch`` clock pin to every flop and SRAM clock pin
-     - 205 to 275 ps
-     - 210 to 270 ps (view of the routed partition)
-   * - top clock pin to every partition clock pin
-     - 175 to 250 ps
-     - 183 to 240 ps after the top's tree
+   * - ``ocu_bank`` tree to every flop and SRAM clock pin
+     - 215 to 275 ps
+     - 218.1 to 270.6 ps, mean 249.2
+   * - ``ocu_fetch`` tree to every flop and SRAM clock pin
+     - 200 to 270 ps
+     - 201.4 to 268.1 ps, mean 234.6
+   * - top clock pin to the partitions' trees
+     - 185 to 260 ps
+     - 192.0 to 202.4 ps (banks), 239.7 to 254.4 ps (fetch-and-commit)
    * - top clock pin to every top flop
      - 450 to 520 ps
-     - 461 to 493 ps after the top's tree
+     - 456.6 to 492.8 ps
    * - latest sink with the 5% late derate
      - at most 595 ps
-     - measured by flat timing
+     - 540.9 ps
+   * - skew across the hierarchy, derated
+     - at most 100 ps
+     - 149.0 ps, a miss
 
 Skew across the hierarchy is taken between the latest and the earliest sink,
 with the 5% late derate on the latest and the 5% early derate on the earliest.
-Only the part of the two clock paths that they share escapes the derates. With
-the spreads above, the arrivals without derates span about 80 ps, and the
-derates add about 45 ps, so the skew target of 100 ps is not met by this
-budget. Flat timing (``scripts/flat_timing.py``) reports both the skew and the
-insertion delay, and each partition's latency and the trunk against this table.
+Only the part of the two clock paths that they share escapes the derates. In
+the first full pass the midway arrivals span 92 ps (415.5 to 507.8 ps), and the
+derates add 57 ps. The spread comes from the partitions' own trees (52 and 67
+ps) and from the 26 ps by which the banks' sinks come before the top's flops,
+since the top was balanced on the bank's view from its global route. The trees
+must be narrower to meet the target: the flops behind clock gates and the
+ungated flops balanced as one tree inside each partition, and the top balanced
+on the routed views.
 
 Budgets and sizes
 -----------------

@@ -57,7 +57,8 @@ hub_route_inputs = --sections ROUTING --outputs $(hub_results)/5_2_route.odb \
   --inputs $(hub_config) $(call flow_stamp,$(HUB),grt)
 hub_finish_inputs = --sections CORNERS FINISHING --outputs $(call flow_work,$(HUB))/final.odb \
   $(call flow_work,$(HUB))/final.gds --inputs $(hub_config) $(call flow_stamp,$(HUB),route) \
-  $(FLOW_ROOT)/flow/final_report.tcl $(FLOW_ROOT)/flow/$(HUB)/final_report.tcl $(hub_clock_report) \
+  $(FLOW_ROOT)/flow/final_report.tcl $(FLOW_ROOT)/flow/$(HUB)/final_report.tcl \
+  $(FLOW_ROOT)/flow/$(HUB)/final_setup.tcl $(hub_clock_report) \
   $(wildcard $(foreach partition,$(FLOW_PARTITIONS),$(call flow_work,$(partition))/final.gds))
 
 .PHONY: synth-$(HUB) floorplan-$(HUB) place-$(HUB) ci-place-$(HUB) check-floorplan-$(HUB) early-$(HUB) clean-$(HUB)

@@ -51,3 +51,37 @@ was finished, holds a tree of 215 to 280 ps, 34 ps earlier than the view that
 the top was balanced on, so the banks' sinks come about 34 ps early against the
 top's flops and fetch-and-commit in this run. The top was not run again with
 that view in this pass.
+
+Routed top
+----------
+
+Detailed routing of the top took 1 h 24 min at seven threads and ended clean::
+
+   [INFO DRT-0199]   Number of violations = 6460.
+   [INFO DRT-0199]   Number of violations = 1038.
+   [INFO DRT-0199]   Number of violations = 684.
+   [INFO DRT-0199]   Number of violations = 36.
+   [INFO DRT-0199]   Number of violations = 5.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+
+The finishing stage then stopped in the flow's own drop analysis, because the
+platform gives M8 and M9 no resistance::
+
+   [WARNING PSM-0020] M8 has zero resistance.
+   [ERROR PSM-0021] Resistance map constains invalid values.
+
+``flow/ocu_hub/final_setup.tcl`` now gives them the extraction rules' values
+before the final report. The report was run again on the filled database, by
+the flow's own targets (``do-6_report do-gds``), with the bank's view already
+written from its routed database::
+
+   [INFO FLW-0950] 6_final: setup WNS 108.2 ps, TNS 0.0 ps (slow); hold WNS -3.7 ps (fast); 2351.3 um2 of cells, hold buffers 5.36%
+   [INFO FLW-0984] 6_final: partition clock pins at SS 190.9 to 239.0 ps (u_bank0 192.8, u_bank1 195.9, u_bank2 195.4, u_bank3 190.9, u_fetch 239.0), partition sinks' mean 449.0 ps
+   [INFO FLW-0985] 6_final: top flops at SS 456.6 to 492.8 ps, mean 474.6 ps over 2956
+
+With the routed bank's view, the partitions' sinks come 26 ps before the top's
+flops on average, which is the bank's earlier tree. Because the views changed
+after the top's floorplan, ``make finish-ocu_hub`` will build the top again
+from its floorplan, now balanced on the routed views; that run has not been
+made yet.

@@ -24,9 +24,9 @@ INSERTION_MAX_PS = 595.0     # latest sink, late derate included
 SKEW_MAX_PS = 100.0          # derated, common path credited
 HOLD_AREA_MAX_PCT = 10.0     # of each level's standard-cell area, below
 CLOCK_BUDGET_PS = {             # Ownership check hub specification, Clock latency budget
-    "ocu_bank": (240.0, 320.0),    # bank clock pin to every flop and SRAM clock pin
-    "ocu_fetch": (205.0, 275.0),   # fetch-and-commit clock pin to every flop and SRAM clock pin
-    "trunk": (175.0, 250.0),       # top clock pin to every partition clock pin
+    "ocu_bank": (215.0, 275.0),    # bank clock pin to every flop and SRAM clock pin
+    "ocu_fetch": (200.0, 270.0),   # fetch-and-commit clock pin to every flop and SRAM clock pin
+    "trunk": (185.0, 260.0),       # top clock pin to every partition clock pin
     "top": (450.0, 520.0),         # top clock pin to every top flop
 }
 

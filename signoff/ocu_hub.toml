@@ -75,3 +75,60 @@ reason = "the change sequencer has six named states in three bits, and reset and
 module = "ocu_hub_counter"
 text = ["end else if (sum[32]) begin"]
 reason = "saturation at all ones needs 2^32 events, and a register write only clears a counter"
+
+# CONSTANT AND UNREAD PORTS
+[[allow]]
+what = "constant_output"
+names = ["l2s0_rsp_data[30]", "l2s0_rsp_data[31]", "l2s0_rsp_data[32]",
+  "l2s0_rsp_data[33]", "l2s0_rsp_data[34]", "l2s0_rsp_data[35]", "l2s0_rsp_data[36]",
+  "l2s0_rsp_data[37]", "l2s0_rsp_data[38]", "l2s0_rsp_data[39]", "l2s1_rsp_data[30]",
+  "l2s1_rsp_data[31]", "l2s1_rsp_data[32]", "l2s1_rsp_data[33]", "l2s1_rsp_data[34]",
+  "l2s1_rsp_data[35]", "l2s1_rsp_data[36]", "l2s1_rsp_data[37]", "l2s1_rsp_data[38]",
+  "l2s1_rsp_data[39]", "l2s2_rsp_data[30]", "l2s2_rsp_data[31]", "l2s2_rsp_data[32]",
+  "l2s2_rsp_data[33]", "l2s2_rsp_data[34]", "l2s2_rsp_data[35]", "l2s2_rsp_data[36]",
+  "l2s2_rsp_data[37]", "l2s2_rsp_data[38]", "l2s2_rsp_data[39]", "l2s3_rsp_data[30]",
+  "l2s3_rsp_data[31]", "l2s3_rsp_data[32]", "l2s3_rsp_data[33]", "l2s3_rsp_data[34]",
+  "l2s3_rsp_data[35]", "l2s3_rsp_data[36]", "l2s3_rsp_data[37]", "l2s3_rsp_data[38]",
+  "l2s3_rsp_data[39]"]
+reason = "reserved bits of the 40-bit response, driven 0 (Ownership check hub specification, Response)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words, so the byte address bits are not decoded"
+
+# CLOCK CROSSINGS
+# The APB slave (pclk) and the register file (clk) meet only through a
+# four-phase handshake (Ownership check hub specification, Clocks, resets and
+# test).
+[[crossing]]
+scheme = "synchroniser"
+from = ["register_request", "u_regs.acknowledge", "u_regs.alive"]
+reason = "the request, the acknowledge and the alive level each pass a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["register_write", "register_write_data", "register_address"]
+reason = "held by the APB slave while its request is up; the register file takes them on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.error", "u_regs.read_data"]
+reason = "held by the register file until the acknowledge; the APB slave takes them on the synchronised acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "presetn"]
+reason = "each reset is asserted and released through its own synchroniser; rst_n also clears the early output gate"
+
+[[crossing]]
+scheme = "static"
+from = ["u_fetch.axi_araddr", "u_fetch.axi_arburst", "u_fetch.axi_arcache",
+  "u_fetch.axi_arlen", "u_fetch.axi_arlock", "u_fetch.axi_arprot", "u_fetch.axi_arqos",
+  "u_fetch.axi_arregion", "u_fetch.axi_arsize", "u_fetch.axi_awaddr",
+  "u_fetch.axi_awburst", "u_fetch.axi_awcache", "u_fetch.axi_awid",
+  "u_fetch.axi_awlen", "u_fetch.axi_awlock", "u_fetch.axi_awprot", "u_fetch.axi_awqos",
+  "u_fetch.axi_awregion", "u_fetch.axi_awsize", "u_fetch.axi_wlast",
+  "u_fetch.sec_ack_data"]
+reason = "fixed fields of fetch-and-commit's AXI and acknowledgment outputs, tied to constants inside it"

@@ -101,4 +101,5 @@ export POST_GLOBAL_ROUTE_TCL = $(OCU_ROOT)/flow/ocu_hub/route_report.tcl
 # Until then it stays an empty cell, as the SRAMs inside it do.
 export ADDITIONAL_GDS = $(wildcard $(OCU_ROOT)/build/ocu_bank/final.gds $(OCU_ROOT)/build/ocu_fetch/final.gds)
 export GDS_ALLOW_EMPTY = fakeram.*|ocu_bank|ocu_fetch
+export PRE_FINAL_REPORT_TCL = $(OCU_ROOT)/flow/ocu_hub/final_setup.tcl
 export POST_FINAL_REPORT_TCL = $(OCU_ROOT)/flow/ocu_hub/final_report.tcl
