@@ -650,6 +650,26 @@ state of the bank, which is worth a look in the RTL. The two drain registers are
 written before they are used after a reset, as far as the ports show, so their
 reset cannot be seen.
 
+The bank's own sign-off run (``signoff run signoff/ocu_bank.toml``) draws its
+mutants from the bank's modules alone, and in the first full pass it caught 29
+of 30 in all modules and 13 of 20 in control logic, under the bar of 14. The
+seven survivors are listed under ``ocu_bank:mutants:control`` in
+``signoff/pending``. Four are in the pending table (``ocu_bank_pending.sv``
+lines 78, 103 and 176), one in the miss queue, one in the change unit's wait for
+a fill and one in the pipeline's fill set match. None has a scenario of its own
+yet.
+
+Gate-level runs
+~~~~~~~~~~~~~~~
+
+Sign-off runs every scenario on each level's netlists from random starts and
+from all ones. The first such run of fetch-and-commit failed every scenario at
+cycle 1, when the random start of the netlist offered responses before the
+first reset had acted, and the requester models scored them as responses
+without a check. The models now judge no response before the first hub reset
+has ended, as the port rules in reset already did. The gate-level runs of every
+level then passed (24 of 24 each).
+
 Code coverage
 ~~~~~~~~~~~~~
 
