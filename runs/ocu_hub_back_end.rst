@@ -85,3 +85,17 @@ flops on average, which is the bank's earlier tree. Because the views changed
 after the top's floorplan, ``make finish-ocu_hub`` will build the top again
 from its floorplan, now balanced on the routed views; that run has not been
 made yet.
+
+Sign-off of the routed top
+--------------------------
+
+``signoff run signoff/ocu_hub.toml --record`` on this database::
+
+   SIGNOFF FAIL ocu_hub (not signed off): 24 passed; failed: structure, crossings, slack, electrical; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+DRC (one hour, 156 windows) and LVS passed. Structure and crossings failed
+for want of entries (the reserved response bits, the byte address bits, the
+APB handshake, the resets and fetch-and-commit's fixed fields); with the entries
+now in ``signoff/ocu_hub.toml``, a run of those two checks alone passed
+(``--only structure,crossings``). Slew and hold are listed in
+``signoff/pending``.
