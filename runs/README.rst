@@ -282,3 +282,23 @@ that decided something have a record beside this table.
      - 6,415 after the first pass
      - 2,549
      - ocu_hub_back_end
+   * - top, routed fetch view and the bank's global-route view
+     - ``ocu_hub``
+     - GDS
+     - +108.2
+     - 0
+     - -3.7 (FF)
+     - 0
+     - 0
+     - 2,351
+     - ocu_hub_back_end
+   * - flat timing of all levels
+     - all, flat
+     - ``sta``, extracted
+     - +19.8
+     - 0
+     - -13.7 (FF)
+     - not applicable
+     - not applicable
+     - not applicable
+     - flat_timing
