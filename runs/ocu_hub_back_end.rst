@@ -99,3 +99,7 @@ APB handshake, the resets and fetch-and-commit's fixed fields); with the entries
 now in ``signoff/ocu_hub.toml``, a run of those two checks alone passed
 (``--only structure,crossings``). Slew and hold are listed in
 ``signoff/pending``.
+
+Run again with those entries and the pending rows::
+
+   SIGNOFF OPEN ocu_hub (not signed off): 26 passed; open: slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
