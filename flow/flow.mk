@@ -48,7 +48,7 @@ flow_cts_inputs = --sections CORNERS "CLOCK TREE" --outputs $(call flow_results,
 flow_grt_inputs = --sections CORNERS ROUTING --outputs $(call flow_results,$(1))/5_1_grt.odb \
   --inputs $(call flow_settings,$(1)) $(call flow_stamp,$(1),cts) \
   $(FLOW_ROOT)/flow/route_setup.tcl $(FLOW_ROOT)/flow/route_report.tcl $(FLOW_ROOT)/flow/stage_report.tcl
-flow_route_inputs = --sections ROUTING --outputs $(call flow_results,$(1))/5_2_route.odb \
+flow_route_inputs = --sections ROUTING "DETAILED ROUTING" --outputs $(call flow_results,$(1))/5_2_route.odb \
   --inputs $(call flow_settings,$(1)) $(call flow_stamp,$(1),grt)
 flow_finish_inputs = --sections CORNERS FINISHING --outputs $(call flow_out,$(1))/final.odb \
   $(call flow_out,$(1))/final.gds --inputs $(call flow_settings,$(1)) $(call flow_stamp,$(1),route) \

@@ -53,7 +53,7 @@ hub_cts_inputs = --sections CORNERS "CLOCK TREE" --outputs $(hub_results)/4_cts.
 hub_grt_inputs = --sections CORNERS ROUTING --outputs $(hub_results)/5_1_grt.odb \
   --inputs $(hub_config) $(call flow_stamp,$(HUB),cts) $(FLOW_ROOT)/flow/route_setup.tcl \
   $(FLOW_ROOT)/flow/$(HUB)/route_setup.tcl $(FLOW_ROOT)/flow/$(HUB)/route_report.tcl $(hub_clock_report)
-hub_route_inputs = --sections ROUTING --outputs $(hub_results)/5_2_route.odb \
+hub_route_inputs = --sections ROUTING "DETAILED ROUTING" --outputs $(hub_results)/5_2_route.odb \
   --inputs $(hub_config) $(call flow_stamp,$(HUB),grt)
 hub_finish_inputs = --sections CORNERS FINISHING --outputs $(call flow_work,$(HUB))/final.odb \
   $(call flow_work,$(HUB))/final.gds --inputs $(hub_config) $(call flow_stamp,$(HUB),route) \

@@ -37,3 +37,12 @@ export SCAN_CHAINS = 4
 # converge there (runs/partition_routing.rst). At 0.60 the placer spreads the
 # cells close to the 56% average.
 export PLACE_DENSITY = 0.60
+
+# DETAILED ROUTING
+# In the make signoff run of 4439b0e, at 5 threads, detailed routing came down
+# to one M3 spacing violation by its 17th pass and kept it until the run was
+# stopped at pass 46, more than five hours in: the output pin of an AND2x2 at
+# (44.66, 126.63) lies under the VSS via stack from the M2 rail to an M5
+# strap. The router stops after 20 passes, so that a stuck violation is left
+# for sign-off's DRC to report rather than holding up the top.
+export DETAILED_ROUTE_END_ITERATION = 20
