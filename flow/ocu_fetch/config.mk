@@ -37,7 +37,6 @@ export SCAN_CHAINS = 4
 # converge there (runs/partition_routing.rst). At 0.60 the placer spreads the
 # cells close to the 56% average.
 export PLACE_DENSITY = 0.60
-
 # DETAILED ROUTING
 # In the make signoff run of 4439b0e, at 5 threads, detailed routing came down
 # to one M3 spacing violation by its 17th pass and kept it until the run was
