@@ -733,6 +733,35 @@ the hub falls into reset. Two places are left, and no input can reach them:
   a counter at all ones. A write only clears a counter, so it needs
   2\ :sup:`32` events.
 
+STATUS idle sweep
+-----------------
+
+``STATUS[1]`` must read busy for every cycle that a check is held anywhere in
+the hub. An APB read takes many hub cycles, so a bench of its own
+(``tests/status_idle/ocu_status_idle_tb.sv``, ``make check-status-idle``) locks
+``pclk`` to nine hub periods and repeats a lone check, launched one cycle later
+in each trial against a fixed STATUS read. One sweep of 98 trials then reads
+STATUS once for each cycle from before the check is taken to well after its
+response. The sampling edge is found from the ports, with a write of
+``CTRL.enable`` at the same point. The sweep fails on an idle read between the
+second cycle after acceptance and the response, on a cycle left unsampled, and
+on a busy read before acceptance or more than 16 cycles after the response. It
+runs a hit, a miss with a six-cycle table read, and four banks hit together, at
+four phases of ``pclk`` against ``clk``.
+
+The first run on the frozen RTL failed at every phase with ``STATUS IDLE FAIL
+4``: the bit read idle 4 cycles after a lone check was taken, for a hit, a miss
+and four banks alike. For that cycle the check sits in a bank's input buffer,
+the crossbar is empty, and the banks' registered idle flags still show the
+cycle before. The hub's idle term now also takes the top's empty flag from the
+cycle before (``ocu_hub_regs.sv``, IDLE AND CLEARING WALK), and the sweep
+passes. This is an RTL change after freeze, made for this failing test, and it
+adds one flop to the top.
+
+``make check-status-idle-test`` applies ``tests/cases/status_idle_bad`` (STATUS
+reads idle in the cycle of a bank's hit count) to a copy of the RTL and
+requires the sweep to fail. Both targets run in CI.
+
 Not covered
 -----------
 
@@ -760,10 +789,3 @@ Not covered
 * Hit latency under contention, and round-robin fairness between ports.
 * In random runs ``READ_ERROR`` is judged with the window above. The directed
   runs check it exactly.
-* ``STATUS[1]`` in the cycles around a check's passage. A trace of the
-  ``config`` run, which read internal signals and is not part of the bench,
-  showed the hub's idle flag high for one cycle, 4 cycles after a lone check
-  was taken, while the check was still in flight. The interface defines the
-  bit as every bank and fetch-and-commit idle with nothing held in the top, so
-  this is a possible fault in the RTL that no run checks. It is listed under
-  ``status_idle_gap`` in ``signoff/pending``.

@@ -12,11 +12,12 @@ SIGNOFF_STEPS = signoff-ocu_bank signoff-ocu_fetch signoff-ocu_hub \
 FINAL_STAGE = 6_final
 
 # A step's command runs with its output in STEP.log, and its exit status goes
-# to STEP.status, which the summary reads.
+# to STEP.status, which the summary reads. The step itself always succeeds, so
+# that a partition's failing verdict does not keep the top's sign-off and the
+# flat timing from running (in the run of 0dd324b it did).
 signoff_step = mkdir -p $(SIGNOFF_OUT)/steps && \
   { ( $(2) ) > $(SIGNOFF_OUT)/steps/$(1).log 2>&1; status=$$?; \
-    echo $$status > $(SIGNOFF_OUT)/steps/$(1).status; tail -n 3 $(SIGNOFF_OUT)/steps/$(1).log; \
-    exit $$status; }
+    echo $$status > $(SIGNOFF_OUT)/steps/$(1).status; tail -n 3 $(SIGNOFF_OUT)/steps/$(1).log; }
 
 .PHONY: signoff signoff-steps $(SIGNOFF_STEPS)
 

@@ -63,6 +63,7 @@ module ocu_hub_regs
   logic [PA_W-7:0]      base_q;
   logic [GN_W-1:0]      limit_q;
   logic                 hub_idle_q;
+  logic                 top_empty_q;
   logic [3:0]           idle_count_q;
   logic                 idle_long;
   logic [2:0]           parity_sum_q;
@@ -235,13 +236,18 @@ module ocu_hub_regs
   // eight cycles. A bank holds idle low for its whole walk, and the eight cycles cover the delay
   // of enable and reset into the banks. The requester ports stay closed until then, so that
   // STATUS shows the walk and not the traffic after it.
+  // The banks register their idle flags, so a check that has just left the crossbar for a bank's
+  // input buffer shows in neither flag for one cycle. The top's empty flag is therefore also
+  // taken from the cycle before.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hub_idle_q <= 1'b0;
+      top_empty_q <= 1'b0;
       idle_count_q <= 4'd0;
       walk_q <= 1'b1;
     end else begin
-      hub_idle_q <= (&bank_idle) & fetch_idle & top_empty;
+      hub_idle_q <= (&bank_idle) & fetch_idle & top_empty & top_empty_q;
+      top_empty_q <= top_empty;
       if (!hub_idle_q || enable_rise) begin
         idle_count_q <= 4'd0;
       end else if (!idle_long) begin

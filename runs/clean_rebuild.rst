@@ -144,3 +144,59 @@ pins then at both ends. A tree within the budget of the skew target needs the
 SRAM pins driven from leaves of their own near the macro and the gated
 subtrees balanced against the register tree, as the specification states
 under Clock latency budget.
+
+Second run on the same checkout (0dd324b)
+-----------------------------------------
+
+We brought the clean clone to ``0dd324b``, which stops fetch-and-commit's
+detailed routing after 20 passes, and ran ``make signoff -j4
+FLOW_CORES_ocu_fetch=12 FLOW_CORES_ocu_hub=12``. The bank's stages were up to
+date by their stamps and were not rerun. Fetch-and-commit was routed again
+from its global route, and the top was built from synthesis to GDS.
+
+* Fetch-and-commit's router kept the same single M3 spacing violation
+  (``_03577_`` against VSS) from its 17th pass to the 20th.
+* The top's detailed route took 51 min at 12 threads (6,628 violations to 0).
+* The top's sign-off step did not start, because fetch-and-commit's verdict
+  failed and make treated that as a failed prerequisite. It was run by hand on
+  the same build (``signoff run signoff/ocu_hub.toml -j 13 --record``), and so
+  was ``make flat-timing``. ``flow/signoff.mk`` now lets every step run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup SS
+     - hold FF
+     - open or failed
+   * - ocu_bank
+     - SIGNOFF OPEN, 24 passed
+     - -48.5 ps
+     - +5.4 ps
+     - slack, slew (8 pins)
+   * - ocu_fetch
+     - SIGNOFF FAIL, 22 passed
+     - -126.1 ps
+     - +7.2 ps
+     - slack, 1 M3 spacing violation; slew and IR drop now pass
+   * - ocu_hub
+     - SIGNOFF FAIL, 26 passed
+     - +145.8 ps
+     - +0.8 ps
+     - levels (the partitions), slew
+
+Flat timing: setup func SS -117.6 ps (96 endpoints), shift SS +923.3 ps; hold
++5.4 ps in both modes; insertion delay 519.7 ps (at most 595); skew 134.1 ps
+(at most 100); every partition and trunk latency within its budget, the top's
+flops at 410.9 to 486.9 ps against 450 to 520. Hold buffers: top 7.82%, bank
+6.70%, fetch 7.93%.
+
+Fetch-and-commit's worst path starts at the tracker SRAM, whose read data bit
+fans out to 25 loads 60 to 90 um away. It had +2.1 ps at global route. The
+first pass, with SRAM straps at 5.4 um, met setup with +19.2 ps.
+
+A routed ECO of the bank was tried on 3 threads: splitting the six slow
+high-fanout nets with 28 buffers gave +26.0 ps on estimated wires, but
+detailed routing re-routed the whole block, added 1,223 violations and was
+stopped after 4 h 13 min. No ECO result exists.

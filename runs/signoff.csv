@@ -16,31 +16,31 @@ ocu_bank,timed_endpoints,22593
 ocu_bank,wire_length_um,167353
 ocu_fetch,bench_hit_checks_per_100_cycles,400
 ocu_fetch,bench_hit_latency_cycles,7
-ocu_fetch,cell_area_um2,1925.29
+ocu_fetch,cell_area_um2,2016.12
 ocu_fetch,core_area_um2,6616.99
 ocu_fetch,die_area_um2,7030.54
 ocu_fetch,excepted_endpoints,4858
 ocu_fetch,exceptions,3
-ocu_fetch,hold_slack_ns,0.000929
+ocu_fetch,hold_slack_ns,0.007243
 ocu_fetch,multicycles,17
 ocu_fetch,period_ns,1.111
-ocu_fetch,power_mw,18.3725
-ocu_fetch,setup_slack_ns,0.019227
+ocu_fetch,power_mw,18.3672
+ocu_fetch,setup_slack_ns,-0.126053
 ocu_fetch,synth_cells,11307
 ocu_fetch,timed_endpoints,14675
-ocu_fetch,wire_length_um,135974
+ocu_fetch,wire_length_um,151630
 ocu_hub,bench_hit_checks_per_100_cycles,400
 ocu_hub,bench_hit_latency_cycles,7
-ocu_hub,cell_area_um2,2462.96
+ocu_hub,cell_area_um2,2428.11
 ocu_hub,core_area_um2,72486.2
 ocu_hub,die_area_um2,73737.2
 ocu_hub,excepted_endpoints,328
 ocu_hub,exceptions,11
-ocu_hub,hold_slack_ns,0.005738
+ocu_hub,hold_slack_ns,0.000786
 ocu_hub,max_delays_ns,1.111
 ocu_hub,period_ns,1.111
-ocu_hub,power_mw,115.235
-ocu_hub,setup_slack_ns,0.120568
+ocu_hub,power_mw,115.46
+ocu_hub,setup_slack_ns,0.145766
 ocu_hub,synth_cells,12756
 ocu_hub,timed_endpoints,16460
-ocu_hub,wire_length_um,248610
+ocu_hub,wire_length_um,248556
