@@ -149,7 +149,18 @@ source [file join [file dirname [info script]] stage_report.tcl]
 # repair may use the kit's delay cells, which the platform bars with the other
 # fractional drives: HB4xp67 gives about 30 ps at the fast corner for 1.4
 # times the area of BUFx2, which gives 11.
+# Setup repair may also take SLVT logic cells (SETUP_REPAIR_CELLS). The
+# other patterns that the flow bars stay barred.
+set repair_vt_cells {}
+foreach cell [get_lib_cells $::env(SETUP_REPAIR_CELLS)] {
+  if {![regexp {^(DFF|SDF|DHL|DLL|ICG|TIE|FILLER|DECAP|TAPCELL)} [get_name $cell]]} {
+    lappend repair_vt_cells $cell
+  }
+}
+unset_dont_use $repair_vt_cells
+set_dont_use [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) $::env(SETUP_REPAIR_CELLS)]
 repair_timing_helper -setup
+set_dont_use $repair_vt_cells
 set delay_cells [get_lib_cells */HB*xp67_*]
 unset_dont_use $delay_cells
 repair_timing_helper -hold

@@ -145,20 +145,25 @@ def floorplan_bank():
 def floorplan_fetch():
     # PARK STACK
     # Both park SRAMs stand in the south-east corner, beat 1 below beat 0, with
-    # the tracker on top of them. Their pins face west, so the logic is one
+    # the tracker between them. Their pins face west, so the logic is one
     # area: a strip beside the stack and the north part across the full width.
+    # The tracker's word index selects the entry from the whole pin column of
+    # both park SRAMs in the send stage, so the tracker sits at the column's
+    # middle and on its west edge, which shortens that select's longest wire
+    # by about half (runs/closure.rst).
     park = macros("fakeram7_64x256")
     tracker = macros("fakeram7_64x28")[0]
     park_width = park[0].getMaster().getWidth() / dbu
-    tracker_width = tracker.getMaster().getWidth() / dbu
     left = snap_down(core_right - park_width, SITE_WIDTH)
     if left - HALO - core_left < 14.0:
         raise SystemExit("floorplan: rows beside the park stack would be under 14 um")
     bottom = snap_up(core_bottom, MACRO_PIN_GRID)
-    for buffer in reversed(park):
-        _, top = place_macro(buffer, left, bottom, "R0")
-        bottom = snap_up(top + 2 * HALO, MACRO_PIN_GRID)
-    place_macro(tracker, snap_down(core_right - tracker_width, SITE_WIDTH), bottom, "R0")
+    beat_1, beat_0 = reversed(park)
+    _, top = place_macro(beat_1, left, bottom, "R0")
+    bottom = snap_up(top + 2 * HALO, MACRO_PIN_GRID)
+    _, top = place_macro(tracker, left, bottom, "R0")
+    bottom = snap_up(top + 2 * HALO, MACRO_PIN_GRID)
+    place_macro(beat_0, left, bottom, "R0")
     logic_right = left - HALO
 
     # AXI AND SECURITY PINS ON THE NORTH EDGE

@@ -1,13 +1,19 @@
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_CORES ?= 4
-# FLOW_CORES_<level> sets one level's thread count, for runs side by side.
-flow_cores = $(or $(FLOW_CORES_$(1)),$(FLOW_CORES))
+# THREADS
+# Each level's thread count is fixed, since a run repeats exactly only at the
+# same count. The partitions run side by side. FLOW_CORES on the command line
+# sets every level's count (CI).
+FLOW_CORES_ocu_bank ?= 7
+FLOW_CORES_ocu_fetch ?= 7
+FLOW_CORES_ocu_hub ?= 13
+flow_cores = $(or $(FLOW_CORES),$(FLOW_CORES_$(1)))
 FLOW_PARTITIONS = ocu_bank ocu_fetch
 
 # The platform sets its own list of cells to avoid, so the whole list is given
 # on the command line. It adds DFFHQx4, which has no scan twin.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# SLVT cells are kept for setup repair after the tree (SETUP_REPAIR_CELLS).
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
 FLOW_SETTINGS = CORNER=WC DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # A trial runs beside the main build as an ORFS flow variant, for example
@@ -36,7 +42,7 @@ flow_synth_inputs = --sections SYNTHESIS --outputs $(call flow_out,$(1))/synth.v
 flow_floorplan_inputs = --sections CORNERS FLOORPLAN --outputs $(call flow_results,$(1))/2_floorplan.odb \
   --inputs $(call flow_settings,$(1)) $(call flow_stamp,$(1),synth) \
   $(wildcard $(FLOW_ROOT)/constraints/$(1)*.sdc) $(FLOW_ROOT)/flow/scan_replace.tcl \
-  $(FLOW_ROOT)/flow/floorplan.py $(FLOW_ROOT)/flow/pdn.tcl
+  $(FLOW_ROOT)/flow/floorplan.py $(FLOW_ROOT)/flow/pdn.tcl $(wildcard $(FLOW_ROOT)/flow/$(1)/*.tcl)
 flow_place_inputs = --sections PLACEMENT --outputs $(call flow_out,$(1))/placed.odb \
   --inputs $(call flow_settings,$(1)) $(call flow_stamp,$(1),floorplan) \
   $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/flow/place_report.tcl $(FLOW_ROOT)/flow/resize_hook.tcl \
@@ -61,7 +67,7 @@ ROUTE_GATE_SETUP_PS ?= -20
 
 define FLOW_PARTITION_RULES
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) ci-place-$(1) check-floorplan-$(1) clean-$(1)
-.PHONY: cts-$(1) grt-$(1) route-$(1) finish-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) finish-$(1) correlation-$(1)
 
 # SYNTHESIS
 synth-$(1):
@@ -138,6 +144,17 @@ ci-place-$(1): place-$(1)
 	  CI_MODE=shift CI_SDC=$(FLOW_ROOT)/constraints/$(1)_shift.sdc
 	openroad -no_init -exit -python $(FLOW_ROOT)/scripts/check_floorplan.py \
 	  --config $(FLOW_ROOT)/flow/$(1)/config.mk $(call flow_results,$(1))/3_place.odb
+
+# SLACK CORRELATION
+# The same endpoints' setup slack at global route and on the routed, extracted
+# database, for the record of how far the estimate can be trusted.
+correlation-$(1): finish-$(1)
+	$(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/correlation.tcl RUN_LOG_NAME_STEM=correlation_grt \
+	  CORRELATION_STAGE=5_1_grt CORRELATION_ENDPOINTS=500 CORRELATION_OUT=$(call flow_reports,$(1))/correlation_grt.txt
+	$(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/correlation.tcl RUN_LOG_NAME_STEM=correlation_routed \
+	  CORRELATION_STAGE=6_final CORRELATION_ENDPOINTS=500 CORRELATION_OUT=$(call flow_reports,$(1))/correlation_routed.txt
+	python3 $(FLOW_ROOT)/scripts/slack_correlation.py $(call flow_reports,$(1))/correlation_grt.txt \
+	  $(call flow_reports,$(1))/correlation_routed.txt
 
 clean-$(1):
 	rm -rf $(call flow_results,$(1)) $(call flow_logs,$(1)) $(call flow_reports,$(1)) \

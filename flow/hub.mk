@@ -61,7 +61,8 @@ hub_finish_inputs = --sections CORNERS FINISHING --outputs $(call flow_work,$(HU
   $(FLOW_ROOT)/flow/$(HUB)/final_setup.tcl $(hub_clock_report) \
   $(wildcard $(foreach partition,$(FLOW_PARTITIONS),$(call flow_work,$(partition))/final.gds))
 
-.PHONY: synth-$(HUB) floorplan-$(HUB) place-$(HUB) ci-place-$(HUB) check-floorplan-$(HUB) early-$(HUB) clean-$(HUB)
+.PHONY: synth-$(HUB) floorplan-$(HUB) place-$(HUB) ci-place-$(HUB) check-floorplan-$(HUB) check-floorplan-test
+.PHONY: early-$(HUB) clean-$(HUB)
 .PHONY: cts-$(HUB) grt-$(HUB) route-$(HUB) finish-$(HUB)
 
 # SYNTHESIS
@@ -80,7 +81,7 @@ synth-$(HUB):
 # written in the slow corner's session.
 hub_view_orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(HUB_VIEWS)/$(1) \
-  NUM_CORES=$(FLOW_CORES) $(FLOW_SETTINGS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl \
+  NUM_CORES=$(call flow_cores,$(1)) $(FLOW_SETTINGS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl \
   RUN_LOG_NAME_STEM=views_$(2) VIEW_CORNER=$(2) VIEW_OUT=$(HUB_VIEWS) \
   VIEW_SOURCE=$(call flow_results,$(1))/$(call hub_view_source,$(1)).odb VIEW_SPEF=$(call hub_view_spef,$(1)) \
   VIEW_TREE=$(call hub_view_tree,$(1)) \
@@ -108,7 +109,7 @@ floorplan-$(HUB): synth-$(HUB) $(hub_view_targets)
 	@$(call hub_check,floorplan,$(hub_floorplan_inputs)) || { \
 	  cp $(FLOW_ROOT)/constraints/$(HUB)_flow.sdc $(hub_results)/1_2_yosys.sdc && \
 	  $(hub_orfs) do-1_synth do-2_1_floorplan && \
-	  openroad -no_init -exit -threads $(FLOW_CORES) \
+	  openroad -no_init -exit -threads $(call flow_cores,$(HUB)) \
 	    -log $(call flow_work,$(HUB))/logs/asap7/$(HUB)/base/2_2_floorplan_macro.log \
 	    -python $(FLOW_ROOT)/flow/$(HUB)/floorplan.py \
 	    $(hub_results)/2_1_floorplan.odb $(hub_results)/2_2_floorplan_macro.odb && \
@@ -157,6 +158,27 @@ check-floorplan-$(HUB): place-$(HUB)
 	openroad -no_init -exit -python $(FLOW_ROOT)/scripts/check_floorplan.py \
 	  --config $(hub_config) $(hub_results)/3_place.odb
 
+# BAD INPUT
+# The database of tests/cases/floorplan_top_bad has a 12 um channel, u_bank2
+# unmirrored, an APB pin on the south edge and a signal pin on M8. The check
+# must run to its end, fail, and print each line of the case's file expect.
+check-floorplan-test:
+	@work=$(FLOW_ROOT)/build/check_floorplan_test; case=$(FLOW_ROOT)/tests/cases/floorplan_top_bad; \
+	rm -rf $$work; mkdir -p $$work; failed=0; \
+	BAD_DATABASE=$$work/3_place.odb FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit $$case/make_database.tcl \
+	  > $$work/database.log 2>&1 || { echo "FAIL  bad database not built (log $$work/database.log)"; exit 1; }; \
+	openroad -no_init -exit -python $(FLOW_ROOT)/scripts/check_floorplan.py --config $(hub_config) \
+	  $$work/3_place.odb > $$work/check.log 2>&1; status=$$?; \
+	[ $$status -eq 1 ] || { echo "FAIL  exit status $$status, not 1 (log $$work/check.log)"; failed=1; }; \
+	while read -r expected; do \
+	  if grep -qE -- "$$expected" $$work/check.log; then \
+	    echo "PASS  fails as expected: $$(grep -m 1 -E -- "$$expected" $$work/check.log)"; \
+	  else \
+	    echo "FAIL  no line '$$expected' (log $$work/check.log)"; failed=1; \
+	  fi; \
+	done < $$case/expect; \
+	exit $$failed
+
 ci-place-$(HUB): place-$(HUB)
 	$(hub_orfs) run RUN_SCRIPT=$(FLOW_ROOT)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_func \
 	  CI_MODE=func CI_SDC=$(FLOW_ROOT)/constraints/$(HUB)_func.sdc
@@ -164,7 +186,7 @@ ci-place-$(HUB): place-$(HUB)
 	  CI_MODE=shift CI_SDC=$(FLOW_ROOT)/constraints/$(HUB)_shift.sdc
 
 early-$(HUB): synth-$(HUB)
-	cd $(FLOW_ROOT) && signoff run signoff/$(HUB).toml -j $(FLOW_CORES) --early build/$(HUB)/synth.v \
+	cd $(FLOW_ROOT) && signoff run signoff/$(HUB).toml -j $(call flow_cores,$(HUB)) --early build/$(HUB)/synth.v \
 	  --out build/signoff/$(HUB).early
 
 clean-$(HUB):

@@ -1,5 +1,8 @@
 export PLATFORM = asap7
-export ASAP7_USE_VT = LVT
+# Flops, clock gates and the tree take LVT, the first one named. SLVT logic
+# cells serve setup repair alone, after the tree and at global route.
+export ASAP7_USE_VT = LVT SLVT
+export SETUP_REPAIR_CELLS = *_ASAP7_75t_SL
 export SKIP_REPORT_METRICS = 1
 
 # SYNTHESIS
@@ -55,6 +58,10 @@ export CLOCK_TREE_SDC = $(OCU_ROOT)/constraints/$(DESIGN_NAME)_func.sdc
 # Hold inside a partition reads a few ps worse in flat timing than alone, and
 # the routed bank kept only +1.4 ps of a margin of 5 (runs/partition_routing.rst).
 export HOLD_SLACK_MARGIN = 10
+# Routed setup came out 50 ps under the global route's figure on the bank's
+# worst path (runs/clean_rebuild.rst), so repair works to that margin until
+# the estimate is corrected (runs/closure.rst).
+export SETUP_SLACK_MARGIN = 50
 
 # ROUTING
 # Global routing keeps part of each layer back (route_setup.tcl). In the bank

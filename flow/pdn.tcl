@@ -19,16 +19,20 @@ add_pdn_connect -grid core -layers {M5 M6}
 # SRAM GRID
 # The SRAMs block M1 to M4 and bring their supply out on M4 rails. M5 straps
 # across each SRAM join those rails to the M6 straps that pass over it. An
-# SRAM's current enters its rails at one point, so SRAM_STRAP_PITCH sets how
-# close the nearest strap stands.
-set sram_pitch [expr {[info exists ::env(SRAM_STRAP_PITCH)] ? $::env(SRAM_STRAP_PITCH) : 5.4}]
+# SRAM's current enters its rails at one point, so the strap pitch sets how
+# close the nearest strap stands. SRAM_STRAP_PITCH_<master> sets it for one
+# kind of SRAM alone, so that dense straps stay over the macro that needs them.
 set srams {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend srams [[$inst getMaster] getName]
   }
 }
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $srams] -halo {2 2 2 2}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $sram_pitch -offset [expr {$sram_pitch / 2}]
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+foreach master [lsort -unique $srams] {
+  set variable SRAM_STRAP_PITCH_$master
+  set pitch [expr {[info exists ::env($variable)] ? $::env($variable) : 5.4}]
+  define_pdn_grid -name sram_$master -voltage_domains CORE -macro -cells $master -halo {2 2 2 2}
+  add_pdn_stripe -grid sram_$master -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset [expr {$pitch / 2}]
+  add_pdn_connect -grid sram_$master -layers {M4 M5}
+  add_pdn_connect -grid sram_$master -layers {M5 M6}
+}

@@ -2,13 +2,16 @@
 # make signoff builds every level to GDS, runs the sign-off command on each
 # and the project's own checks, and prints one line a step. A failing step
 # does not stop the others; the summary fails if any step did.
-SIGNOFF_CORES ?= 8
-signoff_cores = $(or $(SIGNOFF_CORES_$(1)),$(SIGNOFF_CORES))
+SIGNOFF_CORES_ocu_bank ?= 7
+SIGNOFF_CORES_ocu_fetch ?= 7
+SIGNOFF_CORES_ocu_hub ?= 13
+signoff_cores = $(or $(SIGNOFF_CORES),$(SIGNOFF_CORES_$(1)))
 SIGNOFF_OUT = $(FLOW_ROOT)/build/signoff
 SIGNOFF_STEPS = signoff-ocu_bank signoff-ocu_fetch signoff-ocu_hub \
   own-reset-x own-scan-ocu_bank own-scan-ocu_fetch own-scan-ocu_hub \
   own-targets-ocu_bank own-targets-ocu_fetch own-targets-ocu_hub \
-  own-floorplan-ocu_bank own-floorplan-ocu_fetch own-flat-timing
+  own-floorplan-ocu_bank own-floorplan-ocu_fetch own-floorplan-ocu_hub own-flat-timing \
+  handoff-views
 FINAL_STAGE = 6_final
 
 # A step's command runs with its output in STEP.log, and its exit status goes
@@ -62,5 +65,14 @@ own-floorplan-ocu_bank own-floorplan-ocu_fetch: own-floorplan-%: finish-%
 	@$(call signoff_step,$@,openroad -no_init -exit -python scripts/check_floorplan.py \
 	  --config flow/$*/config.mk build/$*/results/asap7/$*/base/3_place.odb)
 
+own-floorplan-ocu_hub: finish-ocu_hub
+	@$(call signoff_step,$@,openroad -no_init -exit -python scripts/check_floorplan.py \
+	  --config flow/ocu_hub/config.mk build/ocu_hub/results/asap7/ocu_hub/base/3_place.odb)
+
 own-flat-timing: signoff-ocu_hub
 	@$(call signoff_step,$@,$(MAKE) --no-print-directory flat-timing)
+
+# HAND-OFF
+# The views read sign-off's parasitics, so they come after every level's run.
+handoff-views: signoff-ocu_bank signoff-ocu_fetch signoff-ocu_hub
+	@$(call signoff_step,$@,$(MAKE) --no-print-directory handoff)

@@ -27,6 +27,8 @@ module ocu_bank_miss
   logic [INDEX_W-1:0] write_slot;
   logic [LEVEL_W-1:0] level;
   logic [CREDIT_W-1:0] credits;
+  logic [INDEX_W-1:0] read_next;
+  logic [PEND_IDX_W-1:0] head_pend;
 
   function automatic logic [INDEX_W-1:0] step(input logic [INDEX_W-1:0] slot);
     step = (slot == INDEX_W'(PEND_DEPTH - 1)) ? '0 : slot + INDEX_W'(1);
@@ -43,7 +45,22 @@ module ocu_bank_miss
   end
 
   assign issue = (level != '0) & (credits != '0) & !read_busy;
-  assign issue_pend = queue[read_slot];
+
+  // HEAD OF THE QUEUE
+  // The head entry is kept in a register, equal to queue[read_slot] whenever
+  // the queue holds an entry. The granule read behind it then starts from a
+  // flop, not from a select across the whole queue.
+  assign read_next = step(read_slot);
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      head_pend <= (push_valid && write_slot == read_next) ? push_pend : queue[read_next];
+    end else if (push_valid && write_slot == read_slot) begin
+      head_pend <= push_pend;
+    end
+  end
+
+  assign issue_pend = head_pend;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

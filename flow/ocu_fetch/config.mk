@@ -27,8 +27,12 @@ export DIE_AREA = 0 0 51.57 136.33
 export CORE_AREA = 1.08 1.08 50.49 135.0
 
 # At a strap pitch of 5.4 um over the SRAMs, sign-off read 1.82% of drop at
-# the tracker's supply pin, against 1% (runs/partition_routing.rst).
-export SRAM_STRAP_PITCH = 1.8
+# the tracker's supply pin, against 1% (runs/partition_routing.rst). With
+# straps at 1.8 um over the park SRAMs as well, routed setup fell 128 ps
+# under the global route's figure (runs/clean_rebuild.rst), so only the
+# tracker has them.
+export SRAM_STRAP_PITCH_fakeram7_64x28 = 1.8
+export POST_TAPCELL_TCL = $(OCU_ROOT)/flow/ocu_fetch/tapcell_post.tcl
 
 # PLACEMENT
 export SCAN_CHAINS = 4
