@@ -11,6 +11,7 @@ include flow/flow.mk
 include flow/hub.mk
 include flow/signoff.mk
 include flow/flat.mk
+include flow/handoff.mk
 include tests/status_idle/status_idle.mk
 
 # RTL AND BENCH

@@ -1,11 +1,14 @@
 Integration notes
 =================
 
-The hub is handed over as one hard block, ``ocu_hub``, that holds its two
-partitions. A GPU places eight of them. This note lists what chip integration
-needs. The ports, registers and ordering rules are specified in Ownership check
-hub interface, and the derivation of the budgets below is in the Ownership check
-hub specification.
+``ocu_hub`` is delivered as one hard block, and a GPU places eight of them. Each
+checks the accesses of four L2 slices against the ownership table. The block
+holds the top's own logic (requester port registers, both crossbars, the
+register file with its APB slave, the reset synchronisers and the clock trunk),
+four copies of the check bank ``ocu_bank`` and one fetch-and-commit
+``ocu_fetch``, each partition hardened on its own. What is seen at the ports and
+registers is specified in Ownership check hub interface, and the budgets used
+here are derived in Ownership check hub specification, Budgets and sizes.
 
 Block
 -----
@@ -16,136 +19,338 @@ Block
    * - item
      - value
    * - outline
-     - 385 x 192 um, an estimate fixed at RTL freeze
-   * - routing
-     - signals up to M7, power straps on M8 and M9 over the whole block
+     - 384.048 x 192 um (73,737 um\ :sup:`2`), fixed at RTL freeze
+   * - signal routing
+     - M2 to M7 at the top, M2 to M6 inside the partitions
+   * - supply
+     - one domain, ``VDD`` and ``VSS``, pins on M9
    * - macros inside
-     - 19 SRAMs, 4 ``fakeram_256x128``, 4 ``fakeram_256x64``, 8
+     - 19 SRAMs: 4 ``fakeram_256x128``, 4 ``fakeram_256x64``, 8
        ``fakeram7_256x34``, 2 ``fakeram7_64x256``, 1 ``fakeram7_64x28``
-   * - IR drop
-     - 3% of the supply per rail inside the block, 2% in the top grid and 1% in
-       each partition. The chip grid must feed the block's M9 straps.
-   * - SRAM power for analysis
-     - 2 mW each, 3 mW each 64x256
+   * - timing corners
+     - setup at SS (0.63 V, 100 C), hold at SS and FF, 5% OCV
 
-Pins
-~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - edge
-     - layers
-   * - ``l2s0_`` to ``l2s3_``
-     - south, one group under each bank, ``l2s0_`` westmost
-     - M5 and M7
-   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - south, at mid-width
-     - M5 and M7
-   * - ``axi_``, ``sec_``
-     - north, above fetch-and-commit at mid-width, about 47 um
-     - M5 and M7
-   * - ``apb_``, ``pclk``, ``presetn``
-     - west, at the south end
-     - M4 and M6
-
-The L2 slices sit next to the south edge, and the memory port and the security
-controller lie to the north. The security controller may be across the die, which
-its port budget allows for.
-
-Clocks and modes
-----------------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - period
-     - relation
+     - ``func``
+     - ``shift``
+     - drives
    * - ``clk``
-     - 1.111 ns (900 MHz) in functional mode, 10 ns in shift
-     - hub clock of the requester, table and security ports
-   * - ``pclk``
+     - 1.111 ns (900 MHz)
      - 10 ns
-     - asynchronous to ``clk``, register port only
+     - all hub logic, and the requester, table and security ports
+   * - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - the APB slave and the register port only
 
-The insertion delay from the ``clk`` pin to the block's registers and SRAM clock
-pins is 455 to 505 ps at SS, with a mean of 480 ps. The chip's clock tree should
-balance the ``clk`` pin so that this mean lines up with the registers that talk to
-the hub. Clock skew inside the block is at most 100 ps with derates.
+The constraints give both clocks 35 ps of setup and 10 ps of hold uncertainty.
+``clk`` enters at mid-width on the south edge. A root buffer under the pin
+drives a trunk to the five partition clock pins and a tree of its own for the
+top's flops, and the trunk is padded so that the sinks of all levels meet at
+one mean. ``pclk`` has a small tree at the west end for the APB slave.
+
+The insertion delay from the ``clk`` pin to the latest sink is limited to
+595 ps with the 5% late derate, and the skew across the hierarchy to 100 ps
+with the derates. The port delays below count from the mean arrival at the
+top's registers, so the chip's clock tree should reach the ``clk`` pin early by
+about that arrival. Both runs in the table are ``make flat-timing`` at SS.
 
 .. list-table::
    :header-rows: 1
 
-   * - mode
-     - ``scan_en``
-     - ``test_mode``
-     - clocks
-   * - ``func``
-     - 0
-     - 0
-     - ``clk`` 1.111 ns, ``pclk`` 10 ns
-   * - ``shift``
-     - 1
-     - 1
-     - both 10 ns
+   * - figure
+     - limit or budget
+     - top on the routed partitions
+     - ``make signoff`` of ``0dd324b``
+   * - latest sink, late derate
+     - at most 595 ps
+     - 505.4 ps
+     - 519.7 ps
+   * - skew across the hierarchy, derated
+     - at most 100 ps
+     - 122.4 ps
+     - 134.1 ps
+   * - top flops
+     - 450 to 520 ps
+     - 412.2 to 467.8 ps
+     - 410.9 to 486.9 ps
 
-There are 34 scan chains, with ``scan_in[33]`` and ``scan_out[33]`` in the
-``pclk`` domain and the rest in ``clk`` (see the specification's Scan section). No
-chain has a lockup latch. In scan modes ``test_mode`` takes both resets straight
-from their pins. ``scan_en`` must be stable for 10 ns (one test clock period)
-before a test clock edge, because the partitions time it over nine periods of
-``clk``.
+The first run is in the run record Flat timing of the first full pass, section
+Top on the routed partitions, and the second in Clean rebuild with make
+signoff, section Second run on the same checkout. Skew misses its target in
+both.
 
 Resets
 ------
 
-* ``rst_n`` resets the hub. It asserts asynchronously and is synchronised inside,
-  and it must stay low for at least two ``clk`` cycles with ``clk`` running.
-* The AXI interconnect port that the hub talks to, and the security controller,
-  must be reset by the same ``rst_n``, as AXI4 requires. No transaction outlives
-  a hub reset, and a read ID is reused straight after it.
-* The L2 slices treat all checks outstanding at a hub reset as lost. Their
-  responses do not come.
-* ``presetn`` resets only the APB slave, for at least two ``pclk`` cycles. The hub
-  keeps its registers and goes on checking.
-* After ``rst_n`` the hub answers APB accesses with ``pslverr`` for a few cycles,
-  and software waits for an access that completes without it (reading ``ID``
-  serves) before it programs the table registers and sets ``CTRL.enable``.
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
+enters a two-flop synchroniser in the top, whose output resets the top's
+registers synchronously. The hub reset reaches each partition through one
+register in the top and another at the partition's pin, so the partitions
+enter and leave reset two ``clk`` cycles after the top. A second output of the
+``rst_n`` synchroniser clears asynchronously and holds ``l2sN_req_ready``,
+``sec_cmd_ready`` and the AXI valids and readys low from the moment ``rst_n``
+falls until the release.
 
-Port budgets
-------------
+Every register but the synchronisers resets synchronously, because ASAP7 scan
+flops have no reset pin. ``rst_n`` must therefore stay low for at least two
+``clk`` cycles with ``clk`` running, and ``presetn`` for two ``pclk`` cycles with
+``pclk`` running.
 
-All delays count from the mean clock arrival at the block's registers. Every
-port has a minimum delay of 0, a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load.
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - Every ``clk`` register is reset, and ``CTRL.enable``, ``TABLE_BASE``,
+       ``TABLE_LIMIT`` and the counters return to 0. Checks, fetches, commands
+       and AXI transactions in flight are dropped without a response. The APB
+       slave keeps running and completes every access with ``pslverr`` until
+       the hub is alive again, a few ``clk`` cycles after the release. The banks
+       then run their clearing walk, and the requester and security ports stay
+       closed until software sets ``CTRL.enable``.
+   * - ``presetn`` alone
+     - The APB slave and its side of the handshake are reset. An access in
+       progress is abandoned, and a write in it may or may not have taken
+       effect. The hub registers keep their values, and checks and commands go
+       on. The first access after the release waits two ``pclk`` cycles.
+   * - both
+     - as ``rst_n`` alone, with the APB slave reset as well
+
+We expect the chip to wire these rules round the hub:
+
+* ``rst_n`` is also the reset of the AXI port that the hub talks to and of the
+  security controller, as AXI4 requires. No transaction outlives a hub reset,
+  and a read ID is reused straight after it.
+* The L2 slices treat every check outstanding at a hub reset as lost.
+* After ``rst_n``, software waits for an APB access that completes without
+  ``pslverr`` (a read of ``ID`` serves) before it programs ``TABLE_BASE`` and
+  ``TABLE_LIMIT`` and sets ``CTRL.enable``.
+* With ``test_mode`` at 1 both resets come straight from their pins, past the
+  synchronisers, for scan to control.
+
+The port values in and after each reset are in Ownership check hub interface,
+Reset at the ports.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - position
+     - layers
+   * - ``l2sN_*``, 124 a port
+     - south
+     - under ``u_bankN``, ``l2s0_`` westmost
+     - M5
+   * - ``clk``
+     - south
+     - mid-width, under ``u_fetch``
+     - M5
+   * - ``rst_n``, ``scan_en``, ``test_mode``
+     - south
+     - 1 to 3 um east of ``clk``
+     - M5
+   * - ``scan_in[27:0]``, ``scan_out[27:0]``
+     - south
+     - under the partition whose chains they serve
+     - M3
+   * - ``scan_in[32:28]``, ``scan_out[32:28]``
+     - south
+     - one pair in each fifth of the width
+     - M3
+   * - ``apb_*``, ``pclk``, ``presetn``, ``scan_in[33]``, ``scan_out[33]``
+     - west
+     - beside the south strip, 2 to 27 um from the south edge
+     - M4 and M6
+   * - ``axi_*``, ``sec_*``, 862 pins
+     - north
+     - above ``u_fetch``, over 49.4 um
+     - M5 and M7, two tracks a pin
+
+The L2 slices sit next to the south edge. The memory port and the security
+controller lie to the north, and the security controller may be across the
+die, which its port budget allows for.
+
+Port timing
+-----------
+
+Every output comes from a register next to its pin, and no output depends
+combinationally on an input. ``l2sN_req_ready``, ``sec_cmd_ready`` and the AXI
+valids and readys pass one AND gate with the early reset after their register.
+Every input is captured by a register next to its pin, with two exceptions.
+The readys of the hub's own valids (``axi_awready``, ``axi_wready``,
+``axi_arready``, ``sec_ack_ready``) each reach their valid register through one
+gate, and ``l2sN_rsp_ready`` decides only the final pop of the response port
+register. The constraints count each delay from the mean clock arrival at the
+top's registers, drive every input with a ``BUFx2_ASAP7_75t_R`` and load every
+output with 4 fF. The minimum delay is 0 on every port.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - input delay (outside)
-     - output delay (outside)
+     - clock
+     - input and output delay, ``func``
+     - left inside, ``func``
+     - ``shift``
    * - ``l2sN_*``
+     - ``clk``
      - 500 ps
-     - 500 ps
+     - 576 ps
+     - 4 ns
    * - ``axi_*``
+     - ``clk``
      - 555 ps
-     - 555 ps
+     - 521 ps
+     - 4 ns
    * - ``sec_*``
+     - ``clk``
      - 610 ps
-     - 610 ps
-   * - ``apb_*`` (``pclk``)
+     - 466 ps
      - 4 ns
+   * - ``apb_*``
+     - ``pclk``
      - 4 ns
-   * - every port in shift
+     - 5.97 ns
      - 4 ns
+   * - ``scan_out[32:0]``
+     - ``clk``
+     - 556 ps, half the period
+     -
      - 4 ns
+   * - ``scan_in[32:0]``
+     - ``clk``
+     - held at 0
+     -
+     - 4 ns
+   * - ``scan_in[33]``, ``scan_out[33]``
+     - ``pclk``
+     - 4 ns
+     - 5.97 ns
+     - 4 ns
+   * - ``rst_n``, ``presetn``
+     -
+     - asynchronous, at most 1.111 ns to the synchroniser and the output gate
+     -
+     - 4 ns, on ``clk`` and ``pclk``
+   * - ``scan_en``, ``test_mode``
+     -
+     - held at 0
+     -
+     - held at 1
 
-Each input is captured by a register close to its pin, and each output leaves a
-register close to its pin. ``l2sN_req_ready``, ``sec_cmd_ready`` and the AXI
-valids and readys also pass one AND gate with the early reset. ``rsp_ready``
-gates only the final pop of the response port register.
+What is left inside is the period less the outside delay and 35 ps of
+uncertainty.
+
+Power
+-----
+
+Each partition has its own grid, with rails on M1 and M2 and straps on M5 and
+M6, and brings its supply out as M6 straps. The top's grid has the same rails
+and straps for its own cells. Its M7 straps cross the whole die and are joined
+to the partitions' M6 pins, and M8 and M9 straps run over the whole die. The
+top's supply pins are its M9 straps, which the chip grid must feed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - width (um)
+     - pitch (um)
+     - role
+   * - partitions
+     - M6
+     - 0.288
+     - 5.4
+     - supply pins
+   * - top
+     - M7
+     - 0.544
+     - 10.8
+     - joined to the partitions' M6 pins
+   * - top
+     - M8
+     - 1.6
+     - 21.6
+     - over the die
+   * - top
+     - M9
+     - 1.6
+     - 21.6
+     - supply pins
+
+Static IR drop is limited to 3% of the supply per rail. Because the drops of
+the levels add, we give 2% to the top's grid and 1% to each partition, and each
+level is signed off against its own share. The analysis counts each SRAM at
+2 mW and each ``fakeram7_64x256`` at 3 mW. The drop in the chip grid up to the
+M9 pins is outside the block's analysis. In the ``make signoff`` run of
+``0dd324b`` no level missed its share. Fetch-and-commit had 1.82% in the first
+pass and passed once its SRAM straps were made denser (run record Clean rebuild
+with make signoff).
+
+Scan
+----
+
+Every flop but the reset synchronisers is a muxed scan flop. The 34 chains
+stay within one partition or the top, and within one clock domain, so none
+needs a lockup latch. In ``shift`` we hold ``scan_en`` and ``test_mode`` at 1,
+and both clocks run at 10 ns. Capture also runs on the 10 ns test clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - ``scan_in`` and ``scan_out`` bits
+     - clock
+     - longest chain (flops)
+   * - ``u_bank0`` to ``u_bank3``
+     - 6 each
+     - ``[6b+5:6b]`` for bank b
+     - ``clk``
+     - 711
+   * - ``u_fetch``
+     - 4
+     - ``[27:24]``
+     - ``clk``
+     - 602
+   * - top
+     - 5
+     - ``[32:28]``
+     - ``clk``
+     - 591
+   * - top
+     - 1
+     - ``[33]``
+     - ``pclk``
+     - 84
+
+The lengths come from the scan shift check (``scripts/scan_shift.py``) on the
+final databases of the first full pass, which shifted every chain at every
+level. The limit is 1,000 flops. The top's figures are from the RTL before the
+``STATUS[1]`` fix, which adds one flop.
+
+* ``scan_en`` is held at 0 in functional operation and changes only between a
+  shift and a capture. It must be stable for 10 ns, one test clock period,
+  before a test clock edge, because the partitions time it as a multicycle of
+  nine ``clk`` periods.
+* The scan flops have only an inverting output, so a chain of n flops inverts
+  the shifted data n times. The stitch writes every chain's order, flop by
+  flop, to ``scan_chains.json`` beside each level's database.
+* The SRAM contents are not on the chains, and no chain ends on the first
+  stage of a data synchroniser.
 
 Surrounding blocks
 ------------------
@@ -153,46 +358,91 @@ Surrounding blocks
 * **L2 slices.** A slice must not make ``rsp_ready`` wait for the hub to take a
   request. A slice that holds ``rsp_ready`` low can delay the responses of other
   slices, and a security change waits until the responses produced before its
-  block have been taken. A slice keeps the tags of its outstanding checks distinct
-  if it needs to tell the responses apart.
+  block have been taken. A slice keeps the tags of its outstanding checks
+  distinct if it needs to tell the responses apart.
 * **Memory port.** The port sees at most 64 reads (two 32-byte beats each) and
   one write (one beat with strobes) outstanding. Read beats of different IDs may
   interleave. A read issued after the B response of a write must return the
-  written bytes. ``RREADY`` and ``BREADY`` are always high, and the port does not have
-  to hold a beat.
-* **Security controller.** It follows Ownership check hub interface, Security
-  controller rules, across the eight hubs of the GPU. For each change it picks the
-  one hub that writes the table, sends commit-only to the other seven only after
-  that hub's acknowledgment with status ok, and counts the change complete once
-  all eight have acknowledged it.
+  written bytes. ``axi_rready`` and ``axi_bready`` stay high out of reset, so
+  the port never has to hold a beat.
+* **Security controller.** It serves the eight hubs of the GPU, and each hub
+  takes one command at a time. A change of a granule goes as write-and-commit
+  to the one hub that writes the table. Commit-only goes to the other seven
+  only after that hub has acknowledged with status ok, because a hub that
+  installed the new entry before the write had succeeded could later fetch the
+  old one from the table. The change is complete once all eight have
+  acknowledged it, and a second change of the same granule waits for that.
+  After a table write error no commit-only is sent. The hub cannot check these
+  rules, which are listed in full in Ownership check hub interface, Security
+  controller rules.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each level under ``build/handoff/LEVEL/``,
-for ``ocu_hub`` and for the partitions ``ocu_bank`` and ``ocu_fetch``. Each
-Liberty view is written in a session with only its own corner loaded.
+``make handoff`` collects the views of each level from its routed database into
+``build/handoff/LEVEL/``, with a manifest that gives every file's level, kind,
+corner or mode, commit, source stage and checksum.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
-   * - layout
-     - ``LEVEL.gds``
-   * - abstract
-     - ``LEVEL.lef``
-   * - timing, one per corner (SS, TT, FF)
-     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
-   * - scan-inserted netlist
-     - ``LEVEL.v`` (for ``ocu_hub`` the top with the partitions as modules, their
-       netlists beside it)
-   * - parasitics, one per corner
-     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
-   * - constraints by mode
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - levels
+     - corners or modes
+   * - GDS
+     - ``ocu_hub``, ``ocu_bank``, ``ocu_fetch``
+     -
+   * - LEF abstract
+     - ``ocu_bank``, ``ocu_fetch``
+     -
+   * - Liberty
+     - every level
+     - SS, TT and FF, one corner a session
+   * - scan-inserted Verilog netlist
+     - every level
+     -
+   * - SPEF
+     - every level
+     - SS, TT and FF
+   * - SDC
+     - every level
+     - ``func`` and ``shift``
 
-The views of ``ocu_hub`` are the ones that the chip uses. The partitions' views
-are handed over for flat timing across the hierarchy. The SRAM macros are the
-kit's own and are not copied into the hand-off. Their timing has only a typical
-view, so the block's timing around them carries a 10% derate.
+The views of ``ocu_hub`` are the ones that the chip uses, and the partitions'
+views serve flat timing across the hierarchy.
+
+* The top's GDS holds the partitions' layouts. The SRAMs are empty cells in it,
+  because the kit ships only their abstracts and timing.
+* Each Liberty model is written from the routed database and the ``func``
+  constraints with the port driving cells left out, since the model would
+  otherwise count the clock port's driver into every arc. It holds the level's
+  own clock tree from its clock pin.
+* The SRAMs have only a typical timing view, which serves every corner. The
+  Liberty models, and every timing figure that passes through an SRAM, are
+  therefore estimates. The partitions' constraints derate the SRAMs' own delays
+  by 10% either way to cover it.
+* The manifest says which extraction each SPEF file comes from.
+* Every SDC sources the sign-off command's ``sdc.tcl``, which gives
+  ``at_mean_arrival`` (the register nearest the mean clock arrival, as the
+  reference of the port delays). A chip flow that reads these files needs it
+  too.
+
+Open items
+----------
+
+The block is not signed off. Unless a line names another run, the figures
+below are from the ``make signoff`` run of ``0dd324b``. Every miss but the top's
+levels check, which follows from the partitions, stands in ``signoff/pending``.
+
+* ``ocu_bank`` misses setup by 48.5 ps at SS and has 8 pins over the slew limit.
+* ``ocu_fetch`` misses setup by 126.1 ps at SS and keeps one M3 spacing
+  violation.
+* ``ocu_hub`` fails its levels check on the partitions. It had 2 pins over the
+  slew limit when it was rebuilt on the routed partitions.
+* Flat timing misses setup by 117.6 ps in ``func`` at SS. The skew across the
+  hierarchy is 134.1 ps against 100, and the top's flops are clocked at 410.9
+  to 486.9 ps against their budget of 450 to 520 ps.
+
+The ``STATUS[1]`` fix adds one flop to the top after that run, so the top's
+layout must be built again. No run of ``make handoff`` is recorded yet, and the
+hand-off has no LEF of ``ocu_hub`` itself.

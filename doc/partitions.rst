@@ -330,3 +330,261 @@ completes with ``pslverr`` and changes nothing. Each bank then clears all 256
 sets and rebuilds its free lists, and admits no check until the walk ends.
 Writing 1 while enabled, or 0, is always accepted. The same walk runs
 after every hub reset.
+
+Port budgets
+------------
+
+Every partition port is registered on both sides of the boundary, so a path at
+the top runs from a flop beside one pin to a flop beside another. We split the
+period of 1,111 ps at the pin. The outside takes 70% of it, 778 ps, as the input
+delay of every input and the output delay of every output. Both sides keep the
+setup uncertainty of 35 ps, which leaves the partition 1,111 - 778 - 35 = 298 ps
+between its pin and its own flop. The delays count from the mean clock arrival
+at the partition's registers, so the budget moves with the partition's own
+tree. The constraints drive every input with a ``BUFx2_ASAP7_75t_L`` and load
+every output with 4 fF.
+
+The hold floor is the minimum input or output delay. Every input but the scan
+ports changes no earlier than 20 ps after the mean arrival. A register outside
+gives that by its clock-to-output (SDFHx1 at FF, 26.8 ps), and where the input
+comes from a hub port (``axi_*``, ``sec_*``) the top adds the delay as hold
+buffers in its north strip, so that fetch-and-commit's port corner is not filled
+with them. The scan inputs and every output have a floor of 0. The hold
+uncertainty is 10 ps.
+
+In ``shift`` the clock runs at 10 ns and the same split gives the outside
+7,000 ps and the partition 2,965 ps, with the same floors. ``scan_en`` is held
+at 1 there. In ``func`` it has a multicycle of 9 for setup and 8 for hold,
+because it changes only between a shift and a capture on the 10 ns test clock.
+
+The constraints are ``constraints/ocu_bank.sdc`` and ``constraints/ocu_fetch.sdc``,
+read through their ``_func`` and ``_shift`` files.
+
+Check bank budgets
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - dir
+     - ports
+     - outside
+     - partition
+     - hold floor
+   * - crossbar
+     - in
+     - ``chk_valid``, ``chk_data``, ``rsp_ack``
+     - 778 ps
+     - 298 ps
+     - 20 ps
+   * - crossbar
+     - out
+     - ``chk_credit``, ``rsp_valid``, ``rsp_port``, ``rsp_data``
+     - 778 ps
+     - 298 ps
+     - 0
+   * - fetch
+     - in
+     - ``miss_credit``, ``fill_valid``, ``fill_pend``, ``fill_entry``,
+       ``fill_error``, ``chg_valid``, ``chg_op``, ``chg_gn``, ``chg_entry``
+     - 778 ps
+     - 298 ps
+     - 20 ps
+   * - fetch
+     - out
+     - ``miss_valid``, ``miss_pend``, ``miss_gn``, ``fill_done``, ``chg_ack``
+     - 778 ps
+     - 298 ps
+     - 0
+   * - register and reset
+     - in
+     - ``rst_n``, ``enable``, ``table_limit``
+     - 778 ps
+     - 298 ps
+     - 20 ps
+   * - register
+     - out
+     - ``idle``, ``cnt_hit``, ``cnt_miss``, ``cnt_parity``
+     - 778 ps
+     - 298 ps
+     - 0
+   * - scan
+     - in
+     - ``scan_in``
+     - 778 ps
+     - 298 ps
+     - 0
+   * - scan
+     - in
+     - ``scan_en``
+     - 778 ps, multicycle of 9
+     - 9,186 ps
+     - 0
+   * - scan
+     - out
+     - ``scan_out``
+     - 778 ps
+     - 298 ps
+     - 0
+
+Fetch-and-commit budgets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - dir
+     - ports
+     - outside
+     - partition
+     - hold floor
+   * - bank ports
+     - in
+     - ``miss_valid``, ``miss_pend``, ``miss_gn``, ``fill_done``, ``chg_ack``
+     - 778 ps
+     - 298 ps
+     - 20 ps
+   * - bank ports
+     - out
+     - ``miss_credit``, ``fill_valid``, ``fill_pend``, ``fill_entry``,
+       ``fill_error``, ``chg_valid``, ``chg_op``, ``chg_gn``, ``chg_entry``
+     - 778 ps
+     - 298 ps
+     - 0
+   * - table port
+     - in
+     - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
+       ``axi_bid``, ``axi_bresp``, ``axi_rvalid``, ``axi_rid``, ``axi_rdata``,
+       ``axi_rresp``, ``axi_rlast``
+     - 778 ps
+     - 298 ps
+     - 20 ps
+   * - table port
+     - out
+     - the AW, W and AR channels without their readys, ``axi_bready``,
+       ``axi_rready``
+     - 778 ps
+     - 298 ps
+     - 0
+   * - security port
+     - in
+     - ``sec_cmd_valid``, ``sec_cmd_data``, ``sec_ack_ready``
+     - 778 ps
+     - 298 ps
+     - 20 ps
+   * - security port
+     - out
+     - ``sec_cmd_ready``, ``sec_ack_valid``, ``sec_ack_data``
+     - 778 ps
+     - 298 ps
+     - 0
+   * - register and reset
+     - in
+     - ``rst_n``, ``enable``, ``table_base``, ``table_limit``
+     - 778 ps
+     - 298 ps
+     - 20 ps
+   * - register
+     - out
+     - ``idle``, ``cnt_read_err``, ``cnt_write_err``
+     - 778 ps
+     - 298 ps
+     - 0
+   * - scan
+     - in
+     - ``scan_in``
+     - 778 ps
+     - 298 ps
+     - 0
+   * - scan
+     - in
+     - ``scan_en``
+     - 778 ps, multicycle of 9
+     - 9,186 ps
+     - 0
+   * - scan
+     - out
+     - ``scan_out``
+     - 778 ps
+     - 298 ps
+     - 0
+
+For the table and security ports the outside's 778 ps covers the hub port's own
+555 ps (AXI) or 610 ps (security), the difference between the top's and
+fetch-and-commit's mean arrivals, and the wire across the north strip, as
+derived in Ownership check hub specification, Top port budgets. The readys of
+the hub's own valids (``axi_awready``, ``axi_wready``, ``axi_arready``,
+``sec_ack_ready``) pass one gate to their valid flop inside the partition's
+298 ps.
+
+Derivation
+~~~~~~~~~~
+
+The partition's 298 ps are spent as below, from the estimates in Ownership
+check hub specification, Partition port budgets. The flop figures are the kit's
+tables for the LVT scan flop at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input segment
+     - ps
+   * - capture clock early against the mean, ``250 - 235 x 0.95``
+     - 27
+   * - input buffer and wire from pin to flop (estimate)
+     - 40
+   * - setup of the scan flop
+     - 30
+   * - left for hold buffers and an input mux
+     - 201
+
+.. list-table::
+   :header-rows: 1
+
+   * - output segment
+     - ps
+   * - launch clock late against the mean, ``265 x 1.05 - 250``
+     - 28
+   * - clock-to-q of the scan flop
+     - 70
+   * - output buffer and wire from flop to pin (estimate)
+     - 40
+   * - margin
+     - 160
+
+Between one partition's output pin and another's input pin the top then has
+778 - 298 = 480 ps, less the largest difference between the partitions' mean
+arrivals, ``240 x 1.05 - 220 x 0.95`` = 43 ps on the trunk, which leaves 437 ps
+for wire and buffers. The clock terms of these tables were taken from the first
+clock budget (250 ps, plus or minus 15, inside each partition and 230 ps, plus
+or minus 10, on the trunk). They depend on the clock latency budget below, which
+has since been re-based, and have not been worked out again on it.
+
+Clock latency budget
+--------------------
+
+Each partition's budget runs from the first pin of its own tree to every flop
+and SRAM clock pin, at SS, midway between the early and the late arrival. The
+wire from the partition's clock pin to that first pin counts to the top's trunk.
+The SRAM clock pins hang on the register tree, not on a tree of their own. The
+budget below is the one that Ownership check hub specification, Clock latency
+budget, gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - budget
+     - first full pass
+   * - ``ocu_bank``
+     - 215 to 275 ps
+     - 218.2 to 270.6 ps, mean 249.2, over 4,267 sinks of ``u_bank0``
+   * - ``ocu_fetch``
+     - 200 to 270 ps
+     - 201.4 to 268.1 ps, mean 234.6, over 2,408 sinks
+
+The figures of the first full pass are from ``make flat-timing`` (run record
+Flat timing of the first full pass). The top's trunk from its clock pin to the
+partitions' trees has 185 to 260 ps.

@@ -1221,35 +1221,32 @@ the mean is near 0.13.
      - 9,305
      - 65.6 x 142
    * - ``ocu_fetch``
-     - 19,000
-     - 2,470
-     - 4,411
-     - 3,971 (2 park, tracker)
-     - 8,382
-     - 59.1 x 142
-   * - ``ocu_fetch``, from synthesis
      - 11,310
      - 1,647
      - 2,938 (56.1%)
-     - 3,679 inside the core
+     - 3,971 (2 park, tracker), 3,679 inside the core
      - 6,617 (core)
      - 51.57 x 136.33
 
 Areas are in um\ :sup:`2`. The halo boxes touch but do not overlap, and the
 macro area with halos is the sum of the boxes. The row height of 142 um follows the
 bank's SRAM column (126 um, 138 um with halos) and leaves 4 um. The partitions
-take 45,600 um\ :sup:`2` in all, and with 10 um channels they fill 361.5 um of the
+take 43,840 um\ :sup:`2` in all, and with 10 um channels they fill 354.0 um of the
 385 um width. The row of 345 um between channels would hold 16,330
-um\ :sup:`2` of cells at 56%, 13% above the estimate of 14,430, before the die
-must grow.
+um\ :sup:`2` of cells at 56%, 20% above the 13,610 um\ :sup:`2` of the banks'
+estimate and fetch-and-commit's synthesis, before the die must grow.
 
-The row of ``ocu_fetch`` from synthesis counts only the halos inside the core,
-because the park stack stands in the core's south-east corner, and its outline
-adds the core's margins of 1.08 um (1.33 um at the top). With better clock gating
-in synthesis it has 11,310 cells of 0.146 um\ :sup:`2` on average, which filled
-51.2% of its first outline of 51.57 x 142 um, so it gave up 21 rows at the top
-(see Fetch-and-commit above, and the run record Partition outlines from the first
-synthesis, section Fetch-and-commit after better clock gating).
+Fetch-and-commit was planned at 19,000 cells. Its complete RTL synthesises to
+11,310 cells (``make synth-ocu_fetch`` with the better clock gating, run record
+Partition outlines from the first synthesis, section Fetch-and-commit after
+better clock gating), and its RTL is the same in that run as at the freeze at
+``1368c58``. ``PEND_DEPTH`` does not move it, because fetch-and-commit carries
+only the pending index, whose 6 bits ``ocu_pkg`` fixes for every depth. Its row
+gives the scan-inserted cell area of that run, 0.146 um\ :sup:`2` a cell on
+average. Its total counts only the halos inside the core, because the park stack
+stands in the core's south-east corner, and the outline adds the core's margins
+of 1.08 um (1.33 um at the top). The cells filled 51.2% of the first outline of
+51.57 x 142 um, so it gave up 21 rows at the top (see Fetch-and-commit above).
 
 The top's own 11,000 cells (1,430 um\ :sup:`2` at the same mean) sit in the
 strips, the channels and the row's ends, about 28,300 um\ :sup:`2` in all. Its
