@@ -85,37 +85,20 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_TREE_SDC)
 
+# LEAF BALANCE
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # SRAM CLOCK LEVEL
 # An SRAM clock pin carries 25 fF, so even on a buffer of its own it trails
 # the registers. Each SRAM buffer moves up the tree a level at a time while
-# that brings its pin nearer the registers' mean arrival at the slow corner.
-proc ::slow_latency {pin} {
-  sta::worst_slack_cmd max
-  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  set clock [get_name [lindex [all_clocks] 0]]
-  if {![dict exists $found $clock slow]} {
-    return ""
-  }
-  return [dict get $found $clock slow]
-}
-proc ::net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-set register_times {}
+# that brings its pin nearer the ungated registers' mean at the slow corner.
 set sram_pins {}
 foreach pin [all_registers -clock_pins] {
   if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
     lappend sram_pins $pin
-  } elseif {[set time [::slow_latency $pin]] ne ""} {
-    lappend register_times $time
   }
 }
-set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+set register_mean $target
 foreach pin $sram_pins {
   set buffer [[::net_driver [[sta::sta_to_db_pin $pin] getNet]] getInst]
   set input [$buffer findITerm A]

@@ -50,7 +50,7 @@ flow_place_inputs = --sections PLACEMENT --outputs $(call flow_out,$(1))/placed.
 flow_cts_inputs = --sections CORNERS "CLOCK TREE" --outputs $(call flow_results,$(1))/4_cts.odb \
   --inputs $(call flow_settings,$(1)) $(call flow_stamp,$(1),place) \
   $(wildcard $(FLOW_ROOT)/constraints/$(1)*.sdc) $(FLOW_ROOT)/flow/clock_tree_pre.tcl \
-  $(FLOW_ROOT)/flow/clock_tree_post.tcl $(FLOW_ROOT)/flow/stage_report.tcl
+  $(FLOW_ROOT)/flow/clock_tree_post.tcl $(FLOW_ROOT)/flow/clock_balance.tcl $(FLOW_ROOT)/flow/stage_report.tcl
 flow_grt_inputs = --sections CORNERS ROUTING --outputs $(call flow_results,$(1))/5_1_grt.odb \
   --inputs $(call flow_settings,$(1)) $(call flow_stamp,$(1),cts) \
   $(FLOW_ROOT)/flow/route_setup.tcl $(FLOW_ROOT)/flow/route_report.tcl $(FLOW_ROOT)/flow/stage_report.tcl

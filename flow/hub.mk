@@ -49,7 +49,8 @@ hub_clock_report = $(FLOW_ROOT)/flow/stage_report.tcl $(FLOW_ROOT)/flow/$(HUB)/c
   $(FLOW_ROOT)/flow/$(HUB)/clock_views.tcl
 hub_cts_inputs = --sections CORNERS "CLOCK TREE" --outputs $(hub_results)/4_cts.odb \
   --inputs $(hub_config) $(call flow_stamp,$(HUB),place) $(wildcard $(FLOW_ROOT)/constraints/$(HUB)*.sdc) \
-  $(FLOW_ROOT)/flow/$(HUB)/clock_tree_pre.tcl $(FLOW_ROOT)/flow/$(HUB)/clock_tree_post.tcl $(hub_clock_report)
+  $(FLOW_ROOT)/flow/$(HUB)/clock_tree_pre.tcl $(FLOW_ROOT)/flow/$(HUB)/clock_tree_post.tcl $(FLOW_ROOT)/flow/clock_balance.tcl \
+  $(hub_clock_report)
 hub_grt_inputs = --sections CORNERS ROUTING --outputs $(hub_results)/5_1_grt.odb \
   --inputs $(hub_config) $(call flow_stamp,$(HUB),cts) $(FLOW_ROOT)/flow/route_setup.tcl \
   $(FLOW_ROOT)/flow/$(HUB)/route_setup.tcl $(FLOW_ROOT)/flow/$(HUB)/route_report.tcl $(hub_clock_report)

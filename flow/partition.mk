@@ -51,6 +51,11 @@ export CAP_MARGIN = 20
 export PRE_CTS_TCL = $(OCU_ROOT)/flow/clock_tree_pre.tcl
 export POST_CTS_TCL = $(OCU_ROOT)/flow/clock_tree_post.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
+# Gated subtrees are brought to the ungated registers' mean by chains of a
+# small buffer, first sized at 15 ps a buffer and then from the measured delay.
+export CLOCK_BALANCE_CELL = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
+export CLOCK_BALANCE_STEP_PS = 15
+export CLOCK_BALANCE_PS = 8
 # The flow's own repair would run before the constraints are read again with
 # the tree built; clock_tree_post.tcl repairs after that instead.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -44,6 +44,11 @@ proc ::hub_unpad {pad} {
   odb::dbNet_destroy $net
 }
 
+# LEAF BALANCE OF THE FLOPS' TREE
+# The partition clock pins are off the clock net until the trunk is built, so
+# only the top's own flops are balanced here.
+source [file join [file dirname [info script]] .. clock_balance.tcl]
+
 # ROOT BUFFER UNDER THE CLOCK PIN
 # It drives the root of the flops' tree and the trunk, so the pin and this
 # buffer are all that every pair of sinks shares.

@@ -84,6 +84,10 @@ export PLACE_DENSITY = 0.60
 export PRE_CTS_TCL = $(OCU_ROOT)/flow/ocu_hub/clock_tree_pre.tcl
 export POST_CTS_TCL = $(OCU_ROOT)/flow/ocu_hub/clock_tree_post.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The flops' gated and ungated groups are balanced as in the partitions.
+export CLOCK_BALANCE_CELL = BUFx2_ASAP7_75t_L
+export CLOCK_BALANCE_STEP_PS = 15
+export CLOCK_BALANCE_PS = 8
 export HUB_TRUNK_SPACING = 45
 export HUB_TRUNK_ROW_BELOW = 4
 export HUB_CLOCK_PADS_MAX = 40
