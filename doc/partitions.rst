@@ -565,26 +565,11 @@ has since been re-based, and have not been worked out again on it.
 Clock latency budget
 --------------------
 
-Each partition's budget runs from the first pin of its own tree to every flop
-and SRAM clock pin, at SS, midway between the early and the late arrival. The
-wire from the partition's clock pin to that first pin counts to the top's trunk.
-The SRAM clock pins hang on the register tree, not on a tree of their own. The
-budget below is the one that Ownership check hub specification, Clock latency
-budget, gives.
-
-.. list-table::
-   :header-rows: 1
-
-   * - partition
-     - budget
-     - first full pass
-   * - ``ocu_bank``
-     - 215 to 275 ps
-     - 218.2 to 270.6 ps, mean 249.2, over 4,267 sinks of ``u_bank0``
-   * - ``ocu_fetch``
-     - 200 to 270 ps
-     - 201.4 to 268.1 ps, mean 234.6, over 2,408 sinks
-
-The figures of the first full pass are from ``make flat-timing`` (run record
-Flat timing of the first full pass). The top's trunk from its clock pin to the
-partitions' trees has 185 to 260 ps.
+The clock budget of both partitions is set in Ownership check hub
+specification, Clock latency budget. A partition's own share is the spread of
+its tree, measured at SS, midway between the early and the late arrival, from
+the first pin of the tree inside the partition to every flop and SRAM clock pin.
+The wire from the partition's clock pin to that first pin counts to the top's
+trunk. Each SRAM clock pin has its own buffer beside the macro, balanced with
+the rest of the tree. The mean arrival at each copy's sinks is placed by the
+top, which pads the trunk to that copy's clock pin.

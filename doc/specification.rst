@@ -898,52 +898,80 @@ for the APB slave only.
 Clock latency budget
 ~~~~~~~~~~~~~~~~~~~~
 
-All figures are at SS, midway between the early and the late arrival. A
-partition's segment runs from the first pin of its tree inside the partition,
-and the wire from the partition pin to it counts to the trunk. The budget was
-first written as 250 ps, plus or minus 15, inside each partition. The first
-trees came out wider (runs, Partition clock trees and hold repair), because
-the tree builder balances each clock gate's subtree on its own, so the budget
-was re-based on the routed trees of the first full pass (``make flat-timing``,
-runs, Top level: clock tree, routing and GDS). The top's trunk pads the
-partition that is earlier inside, so that the sinks of all five partitions
-meet at one mean, and the top's flops are tuned to that mean.
+Two limits hold for ``clk`` across the hierarchy at SS:
+
+* Insertion delay. The latest sink, with the 5% late derate, is reached at most
+  595 ps after the edge at the hub's ``clk`` pin.
+* Skew. The late-derated arrival at the latest sink, less the early-derated
+  arrival at the earliest sink, is at most 100 ps. The part of the two clock
+  paths that they share is credited.
+
+A sink is a flop or SRAM clock pin. Each SRAM clock pin is a sink like a flop.
+It has its own buffer beside the macro, which is balanced with the rest of the
+partition's tree. The SRAM's internal delay from its clock pin to its outputs
+is data path in these views, not clock.
+
+The budget counts every sink at SS, midway between its early and late arrival,
+from the hub's ``clk`` pin. We take M as the mean arrival over all partition
+sinks, which are the flops and SRAM clock pins of the five partition copies.
+
+The skew limit sets the window. When every sink arrives near M, the late
+derate adds about 5% of M - C to the latest sink and the early derate takes
+about as much from the earliest, where C is the part of the clock path that the
+two share (the ``clk`` pin and the root buffer under it, about 40 ps). With S
+the spread of the midway arrivals, the limit reads::
+
+   S + 0.1 (M - C) <= 100 ps
+
+At M = 500 ps the derates take about 46 ps, which leaves 54 ps for S. We budget
+S = 45 ps, so every sink must arrive within M plus or minus 22.5 ps. The 9 ps
+left over cover the error of this estimate against the derated paths.
+
+The insertion limit sets the highest mean. The latest sink must meet
+1.05 (M + 22.5) <= 595 ps, so M is at most 544 ps. At that mean the derates
+take about 50 ps and the skew is still about 95 ps. We expect the partition
+trees of the current flow and the trunk to put M near 480 to 520 ps.
+
+Inside the window each level gets its own share:
+
+* Each partition copy's own tree spreads at most 30 ps. It is measured from
+  the first pin of the tree inside the partition, the input of its root buffer,
+  and the wire from the partition's clock pin to that buffer counts to the
+  trunk.
+* The mean of each partition copy's sinks lies within 10 ps of M. The trunk
+  pads the copies' clock pins to meet this.
+* The mean of the top's flops lies within 10 ps of M. The top's flop tree is
+  tuned to the mean of the partition sinks.
+
+The shares do not add up to the window on their own. A copy whose mean is
+10 ps off M, with a 30 ps spread centred on that mean, reaches 25 ps from M.
+The window is therefore judged as a rule of its own. ``make flat-timing``
+judges every row of the table below.
 
 .. list-table::
    :header-rows: 1
 
-   * - segment
+   * - rule
      - budget
-     - first full pass
-   * - ``ocu_bank`` tree to every flop and SRAM clock pin
-     - 215 to 275 ps
-     - 218.1 to 270.6 ps, mean 249.2
-   * - ``ocu_fetch`` tree to every flop and SRAM clock pin
-     - 200 to 270 ps
-     - 201.4 to 268.1 ps, mean 234.6
-   * - top clock pin to the partitions' trees
-     - 185 to 260 ps
-     - 192.0 to 202.4 ps (banks), 239.7 to 254.4 ps (fetch-and-commit)
-   * - top clock pin to every top flop
-     - 450 to 520 ps
-     - 456.6 to 492.8 ps
+     - routed trees
+   * - every sink, partition or top flop
+     - within M plus or minus 22.5 ps
+     - to be measured
+   * - spread of each partition copy's own tree
+     - at most 30 ps
+     - to be measured
+   * - mean of each partition copy's sinks
+     - within 10 ps of M
+     - to be measured
+   * - mean of the top's flops
+     - within 10 ps of M
+     - to be measured
    * - latest sink with the 5% late derate
      - at most 595 ps
-     - 540.9 ps
+     - to be measured
    * - skew across the hierarchy, derated
      - at most 100 ps
-     - 149.0 ps, a miss
-
-Skew across the hierarchy is taken between the latest and the earliest sink,
-with the 5% late derate on the latest and the 5% early derate on the earliest.
-Only the part of the two clock paths that they share escapes the derates. In
-the first full pass the midway arrivals span 92 ps (415.5 to 507.8 ps), and the
-derates add 57 ps. The spread comes from the partitions' own trees (52 and 67
-ps) and from the 26 ps by which the banks' sinks come before the top's flops,
-since the top was balanced on the bank's view from its global route. The trees
-must be narrower to meet the target: the flops behind clock gates and the
-ungated flops balanced as one tree inside each partition, and the top balanced
-on the routed views.
+     - to be measured
 
 Budgets and sizes
 -----------------

@@ -24,9 +24,13 @@ signoff_step = mkdir -p $(SIGNOFF_OUT)/steps && \
 
 .PHONY: signoff signoff-steps $(SIGNOFF_STEPS)
 
+# Two steps at a time, so that both partitions are built side by side at
+# their own thread counts; the top waits for both.
+SIGNOFF_JOBS ?= 2
+
 signoff:
 	rm -rf $(SIGNOFF_OUT)/steps
-	-$(MAKE) --no-print-directory -k signoff-steps
+	-$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) -k signoff-steps
 	$(PYTHON) scripts/signoff_summary.py $(SIGNOFF_OUT)/steps $(SIGNOFF_STEPS)
 
 signoff-steps: $(SIGNOFF_STEPS)

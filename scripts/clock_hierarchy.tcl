@@ -165,6 +165,18 @@ foreach name [lrange $unreached 0 19] {
 }
 close $stream
 
+# SINK MEANS
+# The latency budget centres on the mean of the partition sinks.
+foreach partition $partitions {
+  set copy_mids {}
+  foreach sink [dict get $inside_sinks $partition] {
+    lappend copy_mids [lindex $sink 1]
+  }
+  lappend clock_line sink_mean_ps_$partition [ps [expr {[tcl::mathop::+ {*}$copy_mids] / [llength $copy_mids]}]]
+}
+if {[llength $top_mids]} {
+  lappend clock_line top_mean_ps [ps [expr {[tcl::mathop::+ {*}$top_mids] / [llength $top_mids]}]]
+}
 lappend clock_line complete 1
 set stream [open $clock_figures w]
 puts $stream [join $clock_line " "]

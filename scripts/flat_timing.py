@@ -16,18 +16,17 @@ CORNERS = ("SS", "FF")
 SESSION_TIMEOUT_S = 3 * 3600
 
 # LIMITS
-# The specification's limits (Physical requirements) and its clock latency
-# budget (Clocking, Clock latency budget), all at SS in ps. The budget is
-# re-based at the first trial tree, and this table is the only copy of it
-# that the checks read.
+# The specification's clock limits and latency budget (Clocking, Clock
+# latency budget), all at SS in ps. This table is the only copy of them that
+# the checks read.
 INSERTION_MAX_PS = 595.0     # latest sink, late derate included
 SKEW_MAX_PS = 100.0          # derated, common path credited
 HOLD_AREA_MAX_PCT = 10.0     # of each level's standard-cell area, below
 CLOCK_BUDGET_PS = {             # Ownership check hub specification, Clock latency budget
-    "ocu_bank": (215.0, 275.0),    # bank clock pin to every flop and SRAM clock pin
-    "ocu_fetch": (200.0, 270.0),   # fetch-and-commit clock pin to every flop and SRAM clock pin
-    "trunk": (185.0, 260.0),       # top clock pin to every partition clock pin
-    "top": (450.0, 520.0),         # top clock pin to every top flop
+    "sink_window": 22.5,        # every sink from M, the mean of all partition sinks
+    "partition_spread": 30.0,   # each partition copy's own tree, latest less earliest sink
+    "partition_mean": 10.0,     # each partition copy's sink mean from M
+    "top_mean": 10.0,           # the top flops' mean from M
 }
 
 parser = argparse.ArgumentParser(
@@ -93,12 +92,13 @@ CLOCK_KEYS = {
     "insertion_mid_max_ps": NUMBER, "insertion_mid_min_ps": NUMBER,
     "skew_ps": NUMBER, "common_credit_ps": NUMBER,
     "latest_sink": r"\S+", "earliest_sink": r"\S+", "common_pin": r"\S+",
-    "sinks_top": r"\d+", "top_min_ps": NUMBER, "top_max_ps": NUMBER, "complete": "1",
+    "sinks_top": r"\d+", "top_min_ps": NUMBER, "top_max_ps": NUMBER, "top_mean_ps": NUMBER, "complete": "1",
 }
 # Without top flops on clk there is no top arrival to give.
-OPTIONAL_KEYS = {"top_min_ps", "top_max_ps"}
+OPTIONAL_KEYS = {"top_min_ps", "top_max_ps", "top_mean_ps"}
 PARTITION_CLOCK_KEYS = {"sinks_": r"\d+", "entry_pins_": r"\d+", "pin_min_ps_": NUMBER, "pin_max_ps_": NUMBER,
-                        "segment_min_ps_": NUMBER, "segment_max_ps_": NUMBER, "segment_mean_ps_": NUMBER}
+                        "segment_min_ps_": NUMBER, "segment_max_ps_": NUMBER, "segment_mean_ps_": NUMBER,
+                        "sink_mean_ps_": NUMBER}
 
 
 def read_figures(path, keys, per_name, names_key):
@@ -242,27 +242,45 @@ def judge(out):
          f"{clock['skew_ps']:.1f} ps = {clock['insertion_late_max_ps']:.1f} late less "
          f"{clock['insertion_early_min_ps']:.1f} early at {clock['earliest_sink']} less "
          f"{clock['common_credit_ps']:.1f} shared up to {clock['common_pin']} (at most {SKEW_MAX_PS:.0f})")
+
+    # CLOCK LATENCY BUDGET
+    # M is the mean over every partition sink, so each copy's mean counts by
+    # its number of sinks.
+    partition_sinks = sum(clock[f"sinks_{partition}"] for partition in partitions)
+    if partition_sinks == 0:
+        item("sink window", False, "no partition sink to take M from")
+        return
+    mean = sum(clock[f"sinks_{partition}"] * clock[f"sink_mean_ps_{partition}"]
+               for partition in partitions) / partition_sinks
+    window = CLOCK_BUDGET_PS["sink_window"]
+    first = clock["insertion_mid_min_ps"]
+    last = clock["insertion_mid_max_ps"]
+    item("sink window", mean - window <= first and last <= mean + window,
+         f"midway arrivals {first:.1f} to {last:.1f} ps, M {mean:.1f} ps over {int(partition_sinks)} partition "
+         f"sinks (budget {mean - window:.1f} to {mean + window:.1f})")
+
+    spread_limit = CLOCK_BUDGET_PS["partition_spread"]
     for partition in partitions:
-        low, high = CLOCK_BUDGET_PS["ocu_fetch" if "fetch" in partition else "ocu_bank"]
         first = clock[f"segment_min_ps_{partition}"]
         last = clock[f"segment_max_ps_{partition}"]
-        item(f"partition latency {partition}", low <= first and last <= high,
-             f"{first:.1f} to {last:.1f} ps, mean {clock[f'segment_mean_ps_{partition}']:.1f}, over "
-             f"{int(clock[f'sinks_{partition}'])} sinks from {int(clock[f'entry_pins_{partition}'])} entry pins "
-             f"(budget {low:.0f} to {high:.0f})")
-    low, high = CLOCK_BUDGET_PS["trunk"]
+        item(f"partition spread {partition}", last - first <= spread_limit,
+             f"{last - first:.1f} ps, segment {first:.1f} to {last:.1f} ps over {int(clock[f'sinks_{partition}'])} "
+             f"sinks from {int(clock[f'entry_pins_{partition}'])} entry pins (at most {spread_limit:.0f})")
+
+    mean_limit = CLOCK_BUDGET_PS["partition_mean"]
     for partition in partitions:
-        first = clock[f"pin_min_ps_{partition}"]
-        last = clock[f"pin_max_ps_{partition}"]
-        item(f"trunk latency {partition}", low <= first and last <= high,
-             f"{first:.1f} to {last:.1f} ps at its entry pins (budget {low:.0f} to {high:.0f})")
-    low, high = CLOCK_BUDGET_PS["top"]
+        copy_mean = clock[f"sink_mean_ps_{partition}"]
+        item(f"partition mean {partition}", abs(copy_mean - mean) <= mean_limit,
+             f"{copy_mean:.1f} ps, {copy_mean - mean:+.1f} from M {mean:.1f} (within {mean_limit:.0f})")
+
+    mean_limit = CLOCK_BUDGET_PS["top_mean"]
     if clock["sinks_top"] == 0:
-        item("top flop latency", False, "no top flop is clocked by the hub clock")
+        item("top flop mean", False, "no top flop is clocked by the hub clock")
     else:
-        item("top flop latency", low <= clock["top_min_ps"] and clock["top_max_ps"] <= high,
-             f"{clock['top_min_ps']:.1f} to {clock['top_max_ps']:.1f} ps over {int(clock['sinks_top'])} flops "
-             f"(budget {low:.0f} to {high:.0f})")
+        top_mean = clock["top_mean_ps"]
+        item("top flop mean", abs(top_mean - mean) <= mean_limit,
+             f"{top_mean:.1f} ps, {top_mean - mean:+.1f} from M {mean:.1f}, flops {clock['top_min_ps']:.1f} to "
+             f"{clock['top_max_ps']:.1f} ps over {int(clock['sinks_top'])} (within {mean_limit:.0f})")
 
 
 if args.check:
