@@ -352,3 +352,53 @@ that decided something have a record beside this table.
      - not applicable
      - not applicable
      - flat_timing
+   * - flow of ``16a563f``, stage by stage (first of the closure)
+     - ``ocu_bank``
+     - GDS
+     - +33.6
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 3,900
+     - closure
+   * - flow of ``16a563f``, stage by stage (first of the closure)
+     - ``ocu_fetch``
+     - detailed route, stopped at pass 8 (1,050 violations)
+     - +57.7 (global route)
+     - 0
+     - +8.0 (FF, global route)
+     - 0
+     - not finished
+     - 2,018
+     - closure
+   * - clock balance trial, variant of ``16a563f``
+     - ``ocu_bank``, ``ocu_fetch``
+     - clock tree
+     - +50.6, +75.7
+     - 0
+     - +9.1, +6.4 (FF)
+     - not run
+     - not run
+     - 3,961, 1,997
+     - closure
+   * - tracker on top of the park stack, west edge, trial of ``2d00340``
+     - ``ocu_fetch``
+     - global route, stopped
+     - not reached
+     - not reached
+     - not reached
+     - extra iterations to remove overflow
+     - not run
+     - not kept
+     - closure
+   * - make signoff, clean checkout of ``741ccfa``
+     - ``ocu_bank``
+     - GDS
+     - +31.2
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 3,966
+     - closure
