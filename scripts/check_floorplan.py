@@ -192,15 +192,29 @@ item("macro placement", not overlaps and not outside and all(inst.isFixed() for 
 
 # MACRO ORIENTATION
 # fakeram pins are on the west edge of the macro: R0 faces them west, MY east.
-# They must face away from the nearer vertical core edge, towards the logic.
+# They must face the logic: the side with the wider run of rows beside the
+# macro, over its height. A macro against a core edge has none on that side.
 if not top:
+    row_boxes = [box_um(row.getBBox()) for row in block.getRows()]
+
+    def row_width(box, side):
+        widths = [0.0]
+        for row in row_boxes:
+            if row[1] < box[1] or row[3] > box[3]:
+                continue
+            if side == "west" and row[2] <= box[0] + 1e-6:
+                widths.append(row[2] - row[0])
+            if side == "east" and row[0] >= box[2] - 1e-6:
+                widths.append(row[2] - row[0])
+        return max(widths)
+
     wrong = []
     for inst in macros:
         box = box_um(inst.getBBox())
         orient = inst.getOrient()
         facing = {"R0": "west", "MX": "west", "MY": "east", "R180": "east"}.get(orient, "rotated")
-        nearer = "west" if box[0] - core_box[0] <= core_box[2] - box[2] else "east"
-        if facing != ("east" if nearer == "west" else "west"):
+        other = "east" if facing == "west" else "west"
+        if facing == "rotated" or row_width(box, facing) == 0 or row_width(box, facing) < row_width(box, other):
             wrong.append(f"{inst.getName()} {orient}")
     item("macro orientation", not wrong, f"pins of {len(macros)} macros face the logic" + (f"; wrong: {wrong}" if wrong else ""))
 
