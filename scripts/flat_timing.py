@@ -322,10 +322,11 @@ for argument in spef_arguments:
     for name in copies:
         spef[name] = os.path.abspath(path)
 try:
-    libraries = {
-        "SS": make_variable(TOP, "WC_NLDM_LIB_FILES"),
-        "FF": make_variable(TOP, "BC_NLDM_LIB_FILES"),
-    }
+    # Every level's cell libraries: the partitions also use SLVT, the top RVT.
+    libraries = {"SS": [], "FF": []}
+    for level in (TOP,) + tuple(PARTITIONS):
+        for corner, name in (("SS", "WC_NLDM_LIB_FILES"), ("FF", "BC_NLDM_LIB_FILES")):
+            libraries[corner] += [path for path in make_variable(level, name) if path not in libraries[corner]]
     srams = [path for partition in PARTITIONS for path in make_variable(partition, "ADDITIONAL_LIBS")]
     for corner in CORNERS:
         libraries[corner] += srams
