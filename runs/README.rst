@@ -402,3 +402,33 @@ that decided something have a record beside this table.
      - 0
      - 3,966
      - closure
+   * - make signoff, clean checkout of ``741ccfa``
+     - ``ocu_fetch``
+     - GDS, routing not converged
+     - +44.5
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 60 after 20 passes
+     - 2,023
+     - closure
+   * - make signoff, clean checkout of ``741ccfa``
+     - ``ocu_hub``
+     - GDS
+     - +35.7
+     - 0
+     - +0.8 (FF)
+     - 0
+     - 0
+     - 2,473
+     - closure
+   * - flat timing on the make signoff run of ``741ccfa``
+     - all, flat
+     - ``sta``, extracted
+     - +27.0
+     - 0
+     - +4.8 (FF)
+     - not applicable
+     - not applicable
+     - not applicable
+     - closure

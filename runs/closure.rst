@@ -127,3 +127,155 @@ The chains hold the group means apart from the estimate of the gates' own
 clock wires, and a tolerance of 8 ps either side leaves up to 16 ps between
 groups, so the 30 ps budget of each partition's tree is not yet held once
 routed.
+
+Fetch-and-commit
+----------------
+
+The worst fetch path in the clean run of ``0dd324b`` went from the tracker's
+read data (the word index) to ``fill_entry``. The index selects one entry from
+the whole pin column of both park SRAMs in the send stage, and the tracker
+stood at the top of the stack against the east core edge, so the select
+travelled 60 to 90 um. The tracker now stands between the park SRAMs on the
+stack's west edge, at the middle of the column, and the rows closed in east of
+it are removed (``flow/ocu_fetch/tapcell_post.tcl``). The 1.8 um straps stay
+over the tracker alone, whose supply pin had the 1.82% drop; the park SRAMs
+have 5.4 um straps again. No pipeline stage was added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ocu_fetch``
+     - ``0dd324b``
+     - ``741ccfa``
+   * - setup at global route (flow)
+     - +2.1 ps
+     - +51.1 ps
+   * - setup, sign-off, SS
+     - -126.1 ps, 20 endpoints
+     - +37.9 ps
+   * - hold, sign-off, FF
+     - +7.2 ps
+     - +6.3 ps
+   * - IR drop (1% allowed)
+     - 1.82% at 5.4 um, passing at 1.8 um over all SRAMs
+     - 0.95%
+   * - pins over the slew limit
+     - 0
+     - 10 at SS (worst 0.3371 ns), 17 at FF
+   * - hold buffers, SLVT share
+     - 7.93%, 0%
+     - 8.45%, 10.2%
+   * - detailed routing
+     - 1 M3 violation, 20 passes
+     - 60 violations after 20 passes (1 h 58 min at 7 threads, 11,517 at
+       the first pass); sign-off: 9 shorts, 8 DRC markers
+   * - verdict
+     - ``SIGNOFF FAIL``, 22 passed
+     - ``SIGNOFF FAIL``, 24 passed (routing; DRC, LVS and slew open)
+
+Routing did not converge. Of the 60 violations left, 55 lie in the
+north-east corner (x 40 to 50 um, y 120 to 136 um), where the ports of banks 2
+and 3 at the north end of the east edge meet the east end of the north edge's
+AXI and security pins, the spot of the stuck M3 violation of the earlier run.
+The strip beside the stack is no longer where routing stalls. A trial with the
+tracker on top of the stack at its west edge, from ``2d00340``, needed extra
+global-routing iterations to remove overflow and dropped the clock nets'
+non-default rule for congestion; it was stopped at global route, so the
+tracker stays in the middle. The next step is to spread the east bank ports
+and the north pins away from that corner and to continue routing in the ECO
+stage, which is being written and is not in this run. The slew pins come from
+the same routing; their repair needs that stage too.
+
+The top
+-------
+
+The top was built on these partitions with the current RTL (the ``STATUS``
+idle fix included). Its own flops were balanced as the partitions' (155
+buffers, 124 groups), the trunk padded fetch-and-commit by two buffers and two
+banks by one, and detailed routing took 23 min at 13 threads from 6,315
+violations to none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ocu_hub``
+     - clean run of ``0dd324b`` (old RTL)
+     - ``741ccfa``
+   * - setup, sign-off, SS
+     - +145.8 ps
+     - +32.0 ps
+   * - hold, sign-off
+     - +0.8 ps
+     - -1.4 ps at SS on one input port path
+       (``l2s0_req_data[12]`` to ``g_req[0].u_port/target_q[3]``)
+   * - pins over the slew limit
+     - 2
+     - 0
+   * - hold buffers
+     - 7.82%
+     - 8.89%
+   * - IR drop in the top grid (2% allowed)
+     - passed
+     - 1.02%
+   * - verdict
+     - ``SIGNOFF FAIL``, 26 passed
+     - ``SIGNOFF FAIL``, 26 passed (slack, levels)
+
+Flat timing
+-----------
+
+``make flat-timing`` failed in the run itself: the partitions now hold SLVT
+cells, the script read the top's libraries only, and the link of the flat
+netlist failed (``FLAT-ERROR link of ocu_hub failed``). With every level's
+libraries (``f7da4bf``) it was run again by hand on the same build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean run of ``0dd324b``
+     - ``741ccfa``
+   * - setup func SS, shift SS
+     - -117.6 ps (96 endpoints), +923.3 ps
+     - +27.0 ps, +891.8 ps
+   * - hold func FF, shift FF
+     - +5.4 ps, +5.4 ps
+     - +4.8 ps, +4.8 ps
+   * - insertion, late derate (at most 595 ps)
+     - 519.7 ps
+     - 529.1 ps
+   * - skew, derated (at most 100 ps)
+     - 134.1 ps
+     - 118.1 ps
+   * - midway arrivals, M
+     - not measured
+     - 434.7 to 493.8 ps, M 471.6 ps
+   * - partition tree spread (at most 30 ps)
+     - 52 to 67 ps (first pass)
+     - 34.0 ps per bank copy, 48.2 ps in fetch-and-commit
+   * - copy means against M (within 10 ps)
+     - not measured
+     - banks -0.4 to +4.0 ps, fetch-and-commit -18.9 ps
+   * - top flop mean against M (within 10 ps)
+     - not measured
+     - -3.7 ps (448.0 to 481.9 ps)
+
+The balance held inside the banks within 4 ps of its placement figure, but the
+fetch tree spread from 25.8 ps after the tree to 48.2 ps routed, with its
+earliest sink (``axi_araddr[21]``) in the congested north-east corner, and the
+trunk padded fetch-and-commit to the 255.7 ps that its view holds, under what
+its routed tree gives. Skew fell from 134.1 to 118.1 ps and stays open. The
+budget's rules name what is left: the fetch tree and its place in the trunk.
+
+Own checks of the run
+---------------------
+
+Scan shift passes at every level (bank 9 of 9, fetch 7 of 7, top 37 of 37),
+the four-state reset check passes, check_targets passes at every level, and
+the top's floorplan rules pass 20 of 20. check_floorplan failed fetch-and-commit's
+macro orientation in the run: the rule took the nearer core edge, which the
+tracker's new place defeats. The rule now takes the side with rows
+(``58a9322``); on the same placed databases the bank and fetch-and-commit pass
+15 of 15, and a copy with the tracker flipped to MY fails. ``make handoff``
+collected 30 files of 3 levels with its manifest. The top's timing from the
+partition views was not compared with flat timing in this session.
