@@ -91,3 +91,71 @@ taken from the first pass. The hold buffers are 9.12% of the top's cell area,
 4.32% of the bank's and 4.91% of fetch-and-commit's. The misses are listed
 under ``flat_clock_skew``, ``flat_trunk_latency`` and ``flat_top_flop_latency``
 in ``signoff/pending``.
+
+Release run
+-----------
+
+``make flat-timing`` on the ``make signoff`` build of ``741ccfa``, with every
+level's libraries (``f7da4bf``) and the boundary report (``flat_timing.tcl``,
+``MODE_CORNER.boundary.rpt``), both run by hand on that build after the run.
+All sessions read the extracted parasitics of all six levels with propagated
+clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup WNS
+     - hold WNS
+   * - func SS
+     - +27.0 ps
+     - -0.1 ps (one endpoint; flat timing judges hold at FF)
+   * - func FF
+     - +269.8 ps
+     - +4.8 ps
+   * - shift SS
+     - +891.8 ps
+     - -0.1 ps (the same endpoint)
+   * - shift FF
+     - +994.5 ps
+     - +4.8 ps
+
+Worst paths through each partition's boundary, func mode::
+
+   SS max  341.6  u_bank0/u_pipeline.b1_length[1]  -> scan_out[2]
+   SS min   60.0  u_req_xbar/chk_data[2]           -> u_bank0/u_input.slot_data[1][2]
+   SS min   36.4  u_bank1/rsp_data[22]             -> g_rsp[1].u_buffer/entry_q[22]
+   SS max  161.0  sec_cmd_data[23] (input)         -> u_fetch/u_axi.write_line[2]
+   FF min   12.5  u_req_xbar/chk_data[81]          -> u_bank0/u_input.slot_data[1][81]
+   FF min    9.6  axi_rdata[14] (input)            -> u_fetch/beat_data[14]
+
+Skew and insertion: latest sink 529.1 ps with the late derate at
+``u_bank3/u_pending.entry_gn[28][19]``, earliest 405.4 ps early-derated at
+``u_fetch/axi_araddr[21]``, 5.7 ps shared up to ``clkbuf_hub_root/Y``, skew
+118.1 ps (at most 100). Hold buffers: top 8.89%, bank 7.16%, fetch-and-commit
+8.45% of each level's cell area (under 10%).
+
+The top's timing from the partition views (``signoff run`` of ``ocu_hub``,
+which times the partitions by their Liberty views) against flat timing on the
+same build, worst slack of each corner; the two do not cover the same paths,
+since the views hold only the partitions' boundary arcs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - views, setup and hold
+     - flat, setup and hold
+     - flat less views
+   * - SS
+     - +32.0 ps, -1.4 ps
+     - +27.0 ps, -0.1 ps
+     - -5.0 ps, +1.3 ps
+   * - TT
+     - +190.9 ps, +5.4 ps
+     - not run
+     - not measured
+   * - FF
+     - +275.3 ps, +3.5 ps
+     - +269.8 ps, +4.8 ps
+     - -5.5 ps, +1.3 ps

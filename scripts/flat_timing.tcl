@@ -5,7 +5,7 @@ set top [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "ocu_hub"}]
 set development [expr {[info exists ::env(FLAT_DEVELOPMENT)] && $::env(FLAT_DEVELOPMENT)}]
 set stem [file join $::env(FLAT_OUT) ${mode}_$corner]
 file mkdir $::env(FLAT_OUT)
-file delete -force $stem.figures $stem.paths.rpt $stem.annotation.rpt $stem.untimed.rpt
+file delete -force $stem.figures $stem.paths.rpt $stem.boundary.rpt $stem.annotation.rpt $stem.untimed.rpt
 
 proc fail {message} {
   puts "FLAT-ERROR $message"
@@ -249,6 +249,13 @@ foreach name [lrange $unclocked 0 19] {
 close $stream
 report_checks -path_delay max -group_path_count 5 -fields {slew cap input_pins fanout} -digits 1 >> $stem.paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap input_pins fanout} -digits 1 >> $stem.paths.rpt
+
+# PATHS ACROSS EACH PARTITION BOUNDARY
+foreach partition $partitions {
+  set boundary [get_pins $partition/*]
+  report_checks -path_delay max -through $boundary -fields {input_pins} -digits 1 >> $stem.boundary.rpt
+  report_checks -path_delay min -through $boundary -fields {input_pins} -digits 1 >> $stem.boundary.rpt
+}
 step paths
 
 # HOLD BUFFERS
