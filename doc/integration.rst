@@ -59,32 +59,28 @@ The insertion delay from the ``clk`` pin to the latest sink is limited to
 595 ps with the 5% late derate, and the skew across the hierarchy to 100 ps
 with the derates. The port delays below count from the mean arrival at the
 top's registers, so the chip's clock tree should reach the ``clk`` pin early by
-about that arrival. Both runs in the table are ``make flat-timing`` at SS.
+about that arrival. The figures are from ``make flat-timing`` on the release
+run (``make signoff`` of ``741ccfa``, run record Closure of the partitions and
+the clock across the hierarchy), at SS.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit or budget
-     - top on the routed partitions
-     - ``make signoff`` of ``0dd324b``
+     - release run
    * - latest sink, late derate
      - at most 595 ps
-     - 505.4 ps
-     - 519.7 ps
+     - 529.1 ps
    * - skew across the hierarchy, derated
      - at most 100 ps
-     - 122.4 ps
-     - 134.1 ps
-   * - top flops
-     - 450 to 520 ps
-     - 412.2 to 467.8 ps
-     - 410.9 to 486.9 ps
-
-The first run is in the run record Flat timing of the first full pass, section
-Top on the routed partitions, and the second in Clean rebuild with make
-signoff, section Second run on the same checkout. Skew misses its target in
-both.
+     - 118.1 ps (a miss)
+   * - every sink, midway arrival
+     - within M plus or minus 22.5 ps
+     - 434.7 to 493.8 ps, M 471.6 ps (a miss)
+   * - top flops' mean
+     - within 10 ps of M
+     - 467.9 ps (448.0 to 481.9 ps)
 
 Resets
 ------
@@ -295,10 +291,9 @@ Static IR drop is limited to 3% of the supply per rail. Because the drops of
 the levels add, we give 2% to the top's grid and 1% to each partition, and each
 level is signed off against its own share. The analysis counts each SRAM at
 2 mW and each ``fakeram7_64x256`` at 3 mW. The drop in the chip grid up to the
-M9 pins is outside the block's analysis. In the ``make signoff`` run of
-``0dd324b`` no level missed its share. Fetch-and-commit had 1.82% in the first
-pass and passed once its SRAM straps were made denser (run record Clean rebuild
-with make signoff).
+M9 pins is outside the block's analysis. In the release run the drop was 0.33%
+in the bank, 0.95% in fetch-and-commit (with 1.8 um straps over its tracker
+SRAM alone) and 1.02% in the top's grid.
 
 Scan
 ----
@@ -430,19 +425,19 @@ views serve flat timing across the hierarchy.
 Open items
 ----------
 
-The block is not signed off. Unless a line names another run, the figures
-below are from the ``make signoff`` run of ``0dd324b``. Every miss but the top's
-levels check, which follows from the partitions, stands in ``signoff/pending``.
+The block is not signed off. The figures below are from the release run, and
+every miss stands in ``signoff/pending``.
 
-* ``ocu_bank`` misses setup by 48.5 ps at SS and has 8 pins over the slew limit.
-* ``ocu_fetch`` misses setup by 126.1 ps at SS and keeps one M3 spacing
-  violation.
-* ``ocu_hub`` fails its levels check on the partitions. It had 2 pins over the
-  slew limit when it was rebuilt on the routed partitions.
-* Flat timing misses setup by 117.6 ps in ``func`` at SS. The skew across the
-  hierarchy is 134.1 ps against 100, and the top's flops are clocked at 410.9
-  to 486.9 ps against their budget of 450 to 520 ps.
-
-The ``STATUS[1]`` fix adds one flop to the top after that run, so the top's
-layout must be built again. No run of ``make handoff`` is recorded yet, and the
-hand-off has no LEF of ``ocu_hub`` itself.
+* ``ocu_bank`` signs off (``SIGNOFF PASS``).
+* ``ocu_fetch`` meets setup (+37.9 ps), hold and IR drop, but its detailed
+  routing stopped after 20 passes with 60 violations in its north-east corner
+  (9 shorts and 8 DRC markers at sign-off), and 10 pins miss the slew limit at
+  SS.
+* ``ocu_hub`` misses hold by 1.4 ps at SS on one requester input path and fails
+  its levels check on fetch-and-commit.
+* Flat timing meets setup and hold. The skew across the hierarchy is 118.1 ps
+  against 100, and the partition trees spread 34.0 ps (bank) and 48.2 ps
+  (fetch-and-commit) against their 30 ps share.
+* The views were collected by ``make handoff`` in the release run. The
+  hand-off has Liberty and a LEF of ``ocu_hub`` itself from the same
+  collection.

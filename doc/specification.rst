@@ -953,25 +953,25 @@ judges every row of the table below.
 
    * - rule
      - budget
-     - routed trees
+     - release run (``make flat-timing``)
    * - every sink, partition or top flop
      - within M plus or minus 22.5 ps
-     - to be measured
+     - 434.7 to 493.8 ps, M 471.6 ps (a miss)
    * - spread of each partition copy's own tree
      - at most 30 ps
-     - to be measured
+     - 34.0 ps in each bank copy, 48.2 ps in fetch-and-commit (misses)
    * - mean of each partition copy's sinks
      - within 10 ps of M
-     - to be measured
+     - banks -0.4 to +4.0 ps, fetch-and-commit -18.9 ps (a miss)
    * - mean of the top's flops
      - within 10 ps of M
-     - to be measured
+     - -3.7 ps
    * - latest sink with the 5% late derate
      - at most 595 ps
-     - to be measured
+     - 529.1 ps
    * - skew across the hierarchy, derated
      - at most 100 ps
-     - to be measured
+     - 118.1 ps (a miss)
 
 Budgets and sizes
 -----------------
