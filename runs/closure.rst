@@ -279,3 +279,15 @@ tracker's new place defeats. The rule now takes the side with rows
 15 of 15, and a copy with the tracker flipped to MY fails. ``make handoff``
 collected 30 files of 3 levels with its manifest. The top's timing from the
 partition views was not compared with flat timing in this session.
+
+Release bars on the bank
+------------------------
+
+``signoff run signoff/ocu_bank.toml --release`` on the release build, from
+``b79e5e0`` (whose ``runs/signoff.csv`` holds the release figures), passed::
+
+   SIGNOFF PASS ocu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A first attempt from ``d0b1b09`` failed only its record check, because that
+checkout's ``runs/signoff.csv`` still held the figures of ``0dd324b``. The
+other levels were not run with the release bars, since checks fail at both.
