@@ -29,9 +29,9 @@ flow_orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_ROOT) -f $(FLOW_HOME)/Mak
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(call flow_work,$(1)) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(call flow_cores,$(1)) $(FLOW_SETTINGS)
 flow_check = python3 $(FLOW_ROOT)/flow/stamp.py check $(call flow_stamp,$(1),$(2)) \
-  --settings "$(FLOW_SETTINGS) $(filter-out FLOW_CORES=% FLOW_CORES_% SIGNOFF_CORES=% SIGNOFF_CORES_% FLOW_VARIANT=% ROUTE_GATE_% HUB_%,$(MAKEOVERRIDES))" $(3)
+  --settings "$(FLOW_SETTINGS) $(filter-out FLOW_CORES=% FLOW_CORES_% SIGNOFF_CORES=% SIGNOFF_CORES_% FLOW_VARIANT=% ROUTE_GATE_% HUB_% ECO_%,$(MAKEOVERRIDES))$(4)" $(3)
 flow_write = python3 $(FLOW_ROOT)/flow/stamp.py write $(call flow_stamp,$(1),$(2)) \
-  --settings "$(FLOW_SETTINGS) $(filter-out FLOW_CORES=% FLOW_CORES_% SIGNOFF_CORES=% SIGNOFF_CORES_% FLOW_VARIANT=% ROUTE_GATE_% HUB_%,$(MAKEOVERRIDES))" $(3)
+  --settings "$(FLOW_SETTINGS) $(filter-out FLOW_CORES=% FLOW_CORES_% SIGNOFF_CORES=% SIGNOFF_CORES_% FLOW_VARIANT=% ROUTE_GATE_% HUB_% ECO_%,$(MAKEOVERRIDES))$(4)" $(3)
 
 # STAGE INPUTS
 flow_settings = $(FLOW_ROOT)/flow/partition.mk $(FLOW_ROOT)/flow/$(1)/config.mk
@@ -56,9 +56,18 @@ flow_grt_inputs = --sections CORNERS ROUTING --outputs $(call flow_results,$(1))
   $(FLOW_ROOT)/flow/route_setup.tcl $(FLOW_ROOT)/flow/route_report.tcl $(FLOW_ROOT)/flow/stage_report.tcl
 flow_route_inputs = --sections ROUTING "DETAILED ROUTING" --outputs $(call flow_results,$(1))/5_2_route.odb \
   --inputs $(call flow_settings,$(1)) $(call flow_stamp,$(1),grt)
+flow_eco_inputs = --sections CORNERS PLACEMENT "CLOCK TREE" ROUTING "DETAILED ROUTING" \
+  --outputs $(call flow_results,$(1))/5_2_route.odb $(call flow_results,$(1))/5_2_route_pre_eco.odb \
+  --inputs $(call flow_settings,$(1)) $(call flow_stamp,$(1),route) $(FLOW_ROOT)/flow/eco.tcl
+flow_eco_settings = $(if $(ECO_SETUP_SLACK_MARGIN), ECO_SETUP_SLACK_MARGIN=$(ECO_SETUP_SLACK_MARGIN))
 flow_finish_inputs = --sections CORNERS FINISHING --outputs $(call flow_out,$(1))/final.odb \
-  $(call flow_out,$(1))/final.gds --inputs $(call flow_settings,$(1)) $(call flow_stamp,$(1),route) \
+  $(call flow_out,$(1))/final.gds --inputs $(call flow_settings,$(1)) $(call flow_stamp,$(1),eco) \
   $(FLOW_ROOT)/flow/final_report.tcl $(FLOW_ROOT)/flow/stage_report.tcl
+
+# The ECO repairs to the flow's own margins. ECO_SETUP_SLACK_MARGIN (ps)
+# replaces the setup margin for the ECO alone, for example to try the repair
+# on a block that already meets timing.
+ECO_SETUP_SLACK_MARGIN ?=
 
 # Detailed routing starts only from a global route without overflow, which the
 # router itself refuses, and with setup within this much of met at the slow
@@ -67,7 +76,7 @@ ROUTE_GATE_SETUP_PS ?= -20
 
 define FLOW_PARTITION_RULES
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) ci-place-$(1) check-floorplan-$(1) clean-$(1)
-.PHONY: cts-$(1) grt-$(1) route-$(1) finish-$(1) correlation-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) finish-$(1) correlation-$(1)
 
 # SYNTHESIS
 synth-$(1):
@@ -121,8 +130,20 @@ route-$(1): grt-$(1)
 	  $(call flow_orfs,$(1)) do-5_2_route && \
 	  $(call flow_write,$(1),route,$(call flow_route_inputs,$(1))); }
 
+# ECO: repair on the extracted routed database, new wires for the changed nets
+# only. The routed database is kept as 5_2_route_pre_eco.odb, which a later run
+# of this stage starts from again unless routing has run since.
+eco-$(1): route-$(1)
+	@$(call flow_check,$(1),eco,$(call flow_eco_inputs,$(1)),$(call flow_eco_settings)) || { \
+	  routed=$(call flow_results,$(1))/5_2_route_pre_eco.odb && \
+	  if [ ! -f $$$$routed ] || [ $(call flow_stamp,$(1),route) -nt $$$$routed ]; then \
+	    cp $(call flow_results,$(1))/5_2_route.odb $$$$routed; fi && \
+	  $(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
+	    ECO_SETUP_SLACK_MARGIN=$(ECO_SETUP_SLACK_MARGIN) && \
+	  $(call flow_write,$(1),eco,$(call flow_eco_inputs,$(1)),$(call flow_eco_settings)); }
+
 # FINISHING: filler cells, final database with extracted parasitics, GDS
-finish-$(1): route-$(1)
+finish-$(1): eco-$(1)
 	@$(call flow_check,$(1),finish,$(call flow_finish_inputs,$(1))) || { \
 	  $(call flow_orfs,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc \
 	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \

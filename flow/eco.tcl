@@ -1,0 +1,267 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
+set_thread_count $::env(NUM_CORES)
+set start_time [clock seconds]
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# EXTRACTED PARASITICS
+# Both corners read the one extraction, as the finishing stage does.
+# Extraction encodes every wire again, and the detailed router then took the
+# whole block for unrouted (888,593 violations in its first pass, then a
+# crash). Each wire is copied before extraction and put back after it.
+define_process_corner -ext_model_index 0 X
+proc ::eco_extract {block spef} {
+  set kept {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set copy [odb::dbWire_create $block]
+      $copy append $wire
+      lappend kept $net $copy
+    }
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  foreach {net copy} $kept {
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+  }
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+proc ::eco_figures {} {
+  return [dict create \
+    setup_wns [expr {[sta::worst_slack_scene slow max] * 1e12}] \
+    setup_tns [expr {[sta::total_negative_slack_scene_cmd slow max] * 1e12}] \
+    hold_wns [expr {[sta::worst_slack_scene fast min] * 1e12}] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count]]
+}
+::eco_extract $block $::env(RESULTS_DIR)/5_2_route_pre_eco.spef
+set before [::eco_figures]
+utl::info FLW 960 [format "ECO input: setup WNS %.1f ps, TNS %.1f ps (slow); hold WNS %.1f ps (fast); %d slew and %d capacitance pins over the limit" \
+  {*}[dict values $before]]
+
+# NETLIST BEFORE REPAIR
+proc ::eco_cells {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+proc ::eco_net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [$iterm getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set cells_before [::eco_cells $block]
+set pins_before [::eco_net_pins $block]
+
+# REPAIR
+# The resizer keeps the extracted parasitics of every net it leaves alone and
+# estimates the nets that it changes from placement. On a routed block
+# repair_timing takes its estimates from global routes instead, which hold
+# nothing for routed nets, and rebuffering stopped with RSZ-0074. So
+# design_is_routed answers 0 while the repairs run.
+global_route -start_incremental -allow_congestion
+est::set_parasitics_src placement
+rename design_is_routed eco_design_is_routed
+proc design_is_routed {args} {
+  return 0
+}
+if {[info exists ::env(ECO_SETUP_SLACK_MARGIN)] && $::env(ECO_SETUP_SLACK_MARGIN) ne ""} {
+  set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_SLACK_MARGIN)
+}
+repair_design_helper
+
+# Setup repair may take SLVT logic cells and hold repair the kit's delay
+# cells, as after the clock tree.
+set repair_vt_cells {}
+foreach cell [get_lib_cells $::env(SETUP_REPAIR_CELLS)] {
+  if {![regexp {^(DFF|SDF|DHL|DLL|ICG|TIE|FILLER|DECAP|TAPCELL)} [get_name $cell]]} {
+    lappend repair_vt_cells $cell
+  }
+}
+unset_dont_use $repair_vt_cells
+repair_timing_helper -setup
+set_dont_use $repair_vt_cells
+set delay_cells [get_lib_cells */HB*xp67_*]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
+rename design_is_routed {}
+rename eco_design_is_routed design_is_routed
+set repaired [::eco_figures]
+utl::info FLW 965 [format "ECO repair, estimated: setup WNS %.1f ps, TNS %.1f ps (slow); hold WNS %.1f ps (fast); %d slew and %d capacitance pins over the limit" \
+  {*}[dict values $repaired]]
+
+# CHANGES
+# Pin swaps change nets without changing a cell.
+set cells_after [::eco_cells $block]
+set added {}
+set resized {}
+dict for {name cell} $cells_after {
+  if {![dict exists $cells_before $name]} {
+    lappend added $name
+  } elseif {[lindex $cell 0] ne [lindex [dict get $cells_before $name] 0]} {
+    lappend resized $name
+  }
+}
+set removed {}
+dict for {name cell} $cells_before {
+  if {![dict exists $cells_after $name]} {
+    lappend removed $name
+  }
+}
+set pins_after [::eco_net_pins $block]
+set changed_nets {}
+dict for {name names} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $names} {
+    lappend changed_nets $name
+  }
+}
+if {![llength [concat $added $resized $removed $changed_nets]]} {
+  file copy -force $::env(RESULTS_DIR)/5_2_route_pre_eco.odb $::env(RESULTS_DIR)/5_2_route.odb
+  utl::info FLW 961 [format "ECO: nothing to fix, 5_2_route.odb left as routed (setup WNS %.1f ps, hold WNS %.1f ps, %d slew pins), %d s" \
+    [dict get $before setup_wns] [dict get $before hold_wns] [dict get $before slew] [expr {[clock seconds] - $start_time}]]
+  exit
+}
+
+# LEGALIZATION
+# Every cell that the repair left alone is locked, so that only new and
+# resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [dict get $cells_before $name] eq [dict get $cells_after $name]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# WIRES OF CHANGED NETS
+# A net is routed again when its pins changed or one of its cells is new,
+# moved or changed size.
+set cells_after [::eco_cells $block]
+set placed {}
+dict for {name cell} $cells_after {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $cell} {
+    dict set placed $name 1
+  }
+}
+set reroute {}
+foreach name $changed_nets {
+  dict set reroute $name 1
+}
+dict for {name names} $pins_after {
+  foreach pin $names {
+    if {[dict exists $placed [string range $pin 0 [string last / $pin]-1]]} {
+      dict set reroute $name 1
+      break
+    }
+  }
+}
+proc ::eco_unroute {block name} {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+foreach name [dict keys $reroute] {
+  ::eco_unroute $block $name
+}
+utl::info FLW 962 "ECO: [llength $added] cells added, [llength $resized] resized, [llength $removed] removed, [dict size $placed] placed again; [dict size $reroute] nets to route again"
+
+# ROUTING
+global_route -end_incremental -allow_congestion
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt
+
+# The clock nets' double-spacing rules are taken off for the route and put
+# back after it. Read back from the database, the clock wires broke those
+# rules against the rails in 881 places on a block routed clean, and the
+# router spent its passes ripping up the tree.
+set clock_rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend clock_rules $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+
+# The router can stop on a pin without an access point (DRT-1231) of a net
+# that kept its wires. That net loses its wires too, and the route runs again.
+set attempts 0
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set blocked {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend blocked [[$iterm getNet] getName]
+    }
+  }
+  incr attempts
+  if {![llength $blocked] || $attempts > 3} {
+    error "ECO routing failed: $message"
+  }
+  utl::warn FLW 963 "ECO: pins without access on [llength $blocked] nets ([join $blocked {, }]), their wires are routed again"
+  foreach name $blocked {
+    ::eco_unroute $block $name
+    dict set reroute $name 1
+  }
+}
+set violations [drt::detailed_route_num_drvs]
+foreach {net rule} $clock_rules {
+  $net setNonDefaultRule $rule
+}
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_2_route_eco_antennas.log]
+if {![design_is_routed]} {
+  error "ECO left unrouted nets"
+}
+
+# RESULT
+::eco_extract $block $::env(RESULTS_DIR)/5_2_route_eco.spef
+set after [::eco_figures]
+write_db $::env(RESULTS_DIR)/5_2_route.odb
+utl::info FLW 964 [format "ECO: setup WNS %.1f to %.1f ps, TNS %.1f to %.1f ps (slow); hold WNS %.1f to %.1f ps (fast); slew pins %d to %d; %d cells added, %d resized; %d nets routed again; %d DRC violations, %d antenna nets; %d s" \
+  [dict get $before setup_wns] [dict get $after setup_wns] [dict get $before setup_tns] [dict get $after setup_tns] \
+  [dict get $before hold_wns] [dict get $after hold_wns] [dict get $before slew] [dict get $after slew] \
+  [llength $added] [llength $resized] [dict size $reroute] $violations $antenna_nets [expr {[clock seconds] - $start_time}]]
