@@ -35,12 +35,13 @@ proc ::eco_figures {} {
     setup_wns [expr {[sta::worst_slack_scene slow max] * 1e12}] \
     setup_tns [expr {[sta::total_negative_slack_scene_cmd slow max] * 1e12}] \
     hold_wns [expr {[sta::worst_slack_scene fast min] * 1e12}] \
+    hold_slow [expr {[sta::worst_slack_scene slow min] * 1e12}] \
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count]]
 }
 ::eco_extract $block $::env(RESULTS_DIR)/5_2_route_pre_eco.spef
 set before [::eco_figures]
-utl::info FLW 960 [format "ECO input: setup WNS %.1f ps, TNS %.1f ps (slow); hold WNS %.1f ps (fast); %d slew and %d capacitance pins over the limit" \
+utl::info FLW 960 [format "ECO input: setup WNS %.1f ps, TNS %.1f ps (slow); hold WNS %.1f ps (fast), %.1f ps (slow); %d slew and %d capacitance pins over the limit" \
   {*}[dict values $before]]
 
 # NETLIST BEFORE REPAIR
@@ -90,15 +91,21 @@ repair_design_helper
 
 # Setup repair may take SLVT logic cells and hold repair the kit's delay
 # cells, as after the clock tree.
+# A level without SETUP_REPAIR_CELLS (the top) repairs with its own cells.
 set repair_vt_cells {}
-foreach cell [get_lib_cells $::env(SETUP_REPAIR_CELLS)] {
+set repair_vt_names [expr {[info exists ::env(SETUP_REPAIR_CELLS)] ? $::env(SETUP_REPAIR_CELLS) : {}}]
+foreach cell [get_lib_cells -quiet $repair_vt_names] {
   if {![regexp {^(DFF|SDF|DHL|DLL|ICG|TIE|FILLER|DECAP|TAPCELL)} [get_name $cell]]} {
     lappend repair_vt_cells $cell
   }
 }
-unset_dont_use $repair_vt_cells
+if {[llength $repair_vt_cells]} {
+  unset_dont_use $repair_vt_cells
+}
 repair_timing_helper -setup
-set_dont_use $repair_vt_cells
+if {[llength $repair_vt_cells]} {
+  set_dont_use $repair_vt_cells
+}
 set delay_cells [get_lib_cells */HB*xp67_*]
 unset_dont_use $delay_cells
 repair_timing_helper -hold
@@ -106,7 +113,7 @@ set_dont_use $delay_cells
 rename design_is_routed {}
 rename eco_design_is_routed design_is_routed
 set repaired [::eco_figures]
-utl::info FLW 965 [format "ECO repair, estimated: setup WNS %.1f ps, TNS %.1f ps (slow); hold WNS %.1f ps (fast); %d slew and %d capacitance pins over the limit" \
+utl::info FLW 965 [format "ECO repair, estimated: setup WNS %.1f ps, TNS %.1f ps (slow); hold WNS %.1f ps (fast), %.1f ps (slow); %d slew and %d capacitance pins over the limit" \
   {*}[dict values $repaired]]
 
 # CHANGES
@@ -261,7 +268,7 @@ if {![design_is_routed]} {
 ::eco_extract $block $::env(RESULTS_DIR)/5_2_route_eco.spef
 set after [::eco_figures]
 write_db $::env(RESULTS_DIR)/5_2_route.odb
-utl::info FLW 964 [format "ECO: setup WNS %.1f to %.1f ps, TNS %.1f to %.1f ps (slow); hold WNS %.1f to %.1f ps (fast); slew pins %d to %d; %d cells added, %d resized; %d nets routed again; %d DRC violations, %d antenna nets; %d s" \
+utl::info FLW 964 [format "ECO: setup WNS %.1f to %.1f ps, TNS %.1f to %.1f ps (slow); hold WNS %.1f to %.1f ps (fast), %.1f to %.1f ps (slow); slew pins %d to %d; %d cells added, %d resized; %d nets routed again; %d DRC violations, %d antenna nets; %d s" \
   [dict get $before setup_wns] [dict get $after setup_wns] [dict get $before setup_tns] [dict get $after setup_tns] \
-  [dict get $before hold_wns] [dict get $after hold_wns] [dict get $before slew] [dict get $after slew] \
+  [dict get $before hold_wns] [dict get $after hold_wns] [dict get $before hold_slow] [dict get $after hold_slow] [dict get $before slew] [dict get $after slew] \
   [llength $added] [llength $resized] [dict size $reroute] $violations $antenna_nets [expr {[clock seconds] - $start_time}]]

@@ -163,19 +163,29 @@ def floorplan_fetch():
     bottom = snap_up(top + 2 * HALO, MACRO_PIN_GRID)
     _, top = place_macro(tracker, left, bottom, "R0")
     bottom = snap_up(top + 2 * HALO, MACRO_PIN_GRID)
-    place_macro(beat_0, left, bottom, "R0")
+    _, stack_top = place_macro(beat_0, left, bottom, "R0")
     logic_right = left - HALO
 
     # AXI AND SECURITY PINS ON THE NORTH EDGE
-    # M3 and M5 take pins in turn, two tracks apart on each layer.
-    axi = [bus(f"axi_{name}") for name in (
-        "awvalid", "awready", "awid", "awaddr", "awlen", "awsize", "awburst", "awlock",
-        "awcache", "awprot", "awqos", "awregion",
-        "wvalid", "wready", "wdata", "wstrb", "wlast",
-        "bvalid", "bready", "bid", "bresp",
-        "arvalid", "arready", "arid", "araddr", "arlen", "arsize", "arburst", "arlock",
-        "arcache", "arprot", "arqos", "arregion",
-        "rvalid", "rready", "rid", "rdata", "rresp", "rlast")]
+    # M3 and M5 take pins in turn. From west to east: security, write address,
+    # read address, write response, read data, write data. The read data
+    # channel (267 inputs, each registered with a reset gate and given hold
+    # buffers against the 20 ps input hold budget) once took the east end,
+    # where it met the ports of banks 2 and 3: the 9 x 8 um there held 521
+    # cells at 100% of its area, and detailed routing left 55 of its 60
+    # violations in it (runs/closure.rst). It now takes the middle, nearer the
+    # park SRAMs' pins on the stack's west face, and the write data channel,
+    # registered outputs without hold buffers, takes the east end.
+    channels = {
+        "aw": ("awvalid", "awready", "awid", "awaddr", "awlen", "awsize", "awburst", "awlock",
+               "awcache", "awprot", "awqos", "awregion"),
+        "w": ("wvalid", "wready", "wdata", "wstrb", "wlast"),
+        "b": ("bvalid", "bready", "bid", "bresp"),
+        "ar": ("arvalid", "arready", "arid", "araddr", "arlen", "arsize", "arburst", "arlock",
+               "arcache", "arprot", "arqos", "arregion"),
+        "r": ("rvalid", "rready", "rid", "rdata", "rresp", "rlast"),
+    }
+    axi = [bus(f"axi_{name}") for channel in ("aw", "ar", "b", "r", "w") for name in channels[channel]]
     security = [bus(f"sec_{name}") for name in (
         "cmd_valid", "cmd_ready", "cmd_data", "ack_valid", "ack_ready", "ack_data")]
     north = sum(security, []) + sum(axi, [])
@@ -183,11 +193,13 @@ def floorplan_fetch():
 
     # BANK PORTS AT THE NORTH END OF THE SIDE EDGES
     # Banks 0 and 1 lie to the west, banks 2 and 3 to the east. The outer bank,
-    # whose bus comes along the north strip, takes the pins nearest to it.
+    # whose bus comes along the north strip, takes the pins nearest to it. The
+    # two groups share the east edge above the park stack and its halo (once
+    # 9.5 um each, from 115 um up), and the west edge takes the same heights.
     ports = ("miss_valid", "miss_pend", "miss_gn", "miss_credit", "fill_valid", "fill_pend",
              "fill_entry", "fill_error", "fill_done", "chg_valid", "chg_op", "chg_gn",
              "chg_entry", "chg_ack")
-    group_height = 9.5
+    group_height = (core_top - (stack_top + HALO) - 1.0) / 2
     for edge, banks in (("west", (0, 1)), ("east", (3, 2))):
         top = core_top
         for bank in banks:

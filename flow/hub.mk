@@ -21,9 +21,9 @@ hub_orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_ROOT) -f $(FLOW_HOME)/Make
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(HUB)/config.mk WORK_HOME=$(call flow_work,$(HUB)) \
   OCU_VIEWS=$(HUB_VIEWS) NUM_CORES=$(call flow_cores,$(HUB)) $(HUB_SETTINGS)
 hub_check = python3 $(FLOW_ROOT)/flow/stamp.py check $(call flow_stamp,$(HUB),$(1)) \
-  --settings "$(HUB_SETTINGS) $(filter-out FLOW_CORES=% FLOW_CORES_% SIGNOFF_CORES=% SIGNOFF_CORES_% HUB_KEEP_VIEWS=% ROUTE_GATE_%,$(MAKEOVERRIDES))" $(2)
+  --settings "$(HUB_SETTINGS) $(filter-out FLOW_CORES=% FLOW_CORES_% SIGNOFF_CORES=% SIGNOFF_CORES_% HUB_KEEP_VIEWS=% ROUTE_GATE_% ECO_%,$(MAKEOVERRIDES))$(3)" $(2)
 hub_write = python3 $(FLOW_ROOT)/flow/stamp.py write $(call flow_stamp,$(HUB),$(1)) \
-  --settings "$(HUB_SETTINGS) $(filter-out FLOW_CORES=% FLOW_CORES_% SIGNOFF_CORES=% SIGNOFF_CORES_% HUB_KEEP_VIEWS=% ROUTE_GATE_%,$(MAKEOVERRIDES))" $(2)
+  --settings "$(HUB_SETTINGS) $(filter-out FLOW_CORES=% FLOW_CORES_% SIGNOFF_CORES=% SIGNOFF_CORES_% HUB_KEEP_VIEWS=% ROUTE_GATE_% ECO_%,$(MAKEOVERRIDES))$(3)" $(2)
 
 # The top's floorplan builds the partition views first. HUB_KEEP_VIEWS=1 takes
 # the views in build/views as they stand and leaves the partitions' own stages
@@ -56,15 +56,18 @@ hub_grt_inputs = --sections CORNERS ROUTING --outputs $(hub_results)/5_1_grt.odb
   $(FLOW_ROOT)/flow/$(HUB)/route_setup.tcl $(FLOW_ROOT)/flow/$(HUB)/route_report.tcl $(hub_clock_report)
 hub_route_inputs = --sections ROUTING "DETAILED ROUTING" --outputs $(hub_results)/5_2_route.odb \
   --inputs $(hub_config) $(call flow_stamp,$(HUB),grt)
+hub_eco_inputs = --sections CORNERS PLACEMENT "CLOCK TREE" ROUTING "DETAILED ROUTING" \
+  --outputs $(hub_results)/5_2_route.odb $(hub_results)/5_2_route_pre_eco.odb \
+  --inputs $(hub_config) $(call flow_stamp,$(HUB),route) $(FLOW_ROOT)/flow/eco.tcl
 hub_finish_inputs = --sections CORNERS FINISHING --outputs $(call flow_work,$(HUB))/final.odb \
-  $(call flow_work,$(HUB))/final.gds --inputs $(hub_config) $(call flow_stamp,$(HUB),route) \
+  $(call flow_work,$(HUB))/final.gds --inputs $(hub_config) $(call flow_stamp,$(HUB),eco) \
   $(FLOW_ROOT)/flow/final_report.tcl $(FLOW_ROOT)/flow/$(HUB)/final_report.tcl \
   $(FLOW_ROOT)/flow/$(HUB)/final_setup.tcl $(hub_clock_report) \
   $(wildcard $(foreach partition,$(FLOW_PARTITIONS),$(call flow_work,$(partition))/final.gds))
 
 .PHONY: synth-$(HUB) floorplan-$(HUB) place-$(HUB) ci-place-$(HUB) check-floorplan-$(HUB) check-floorplan-test
 .PHONY: early-$(HUB) clean-$(HUB)
-.PHONY: cts-$(HUB) grt-$(HUB) route-$(HUB) finish-$(HUB)
+.PHONY: cts-$(HUB) grt-$(HUB) route-$(HUB) eco-$(HUB) finish-$(HUB)
 
 # SYNTHESIS
 # The partitions are black boxes and no view of them is read, so the top
@@ -145,8 +148,19 @@ route-$(HUB): grt-$(HUB)
 	  $(hub_orfs) do-5_2_route && \
 	  $(call hub_write,route,$(hub_route_inputs)); }
 
+# ECO: repair on the extracted routed database, new wires for the changed nets
+# only, as for the partitions (flow/flow.mk).
+eco-$(HUB): route-$(HUB)
+	@$(call hub_check,eco,$(hub_eco_inputs),$(call flow_eco_settings)) || { \
+	  routed=$(hub_results)/5_2_route_pre_eco.odb && \
+	  if [ ! -f $$routed ] || [ $(call flow_stamp,$(HUB),route) -nt $$routed ]; then \
+	    cp $(hub_results)/5_2_route.odb $$routed; fi && \
+	  $(hub_orfs) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
+	    ECO_SETUP_SLACK_MARGIN=$(ECO_SETUP_SLACK_MARGIN) && \
+	  $(call hub_write,eco,$(hub_eco_inputs),$(call flow_eco_settings)); }
+
 # FINISHING: filler cells, final database with extracted parasitics, GDS
-finish-$(HUB): route-$(HUB)
+finish-$(HUB): eco-$(HUB)
 	@$(call hub_check,finish,$(hub_finish_inputs)) || { \
 	  $(hub_orfs) do-5_3_fillcell do-5_route do-5_route.sdc \
 	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
