@@ -1,6 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
 set_thread_count $::env(NUM_CORES)
+# The flow's stages each set the cells to avoid; a session of its own must too.
+# Without it, the top's first ECO on a copy of the release run buffered a
+# 72-load net with an RVT cell, which the top reads only for port drivers.
+set_dont_use $::env(DONT_USE_CELLS)
 set start_time [clock seconds]
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -87,7 +91,16 @@ proc design_is_routed {args} {
 if {[info exists ::env(ECO_SETUP_SLACK_MARGIN)] && $::env(ECO_SETUP_SLACK_MARGIN) ne ""} {
   set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_SLACK_MARGIN)
 }
-repair_design_helper
+# repair_design judges every net on estimated wires, not only the nets it
+# changes. On a copy of the release top, with no slew or capacitance pin over
+# the limit on extracted wires, it found 24 on the estimate and rebuffered a
+# 72-load net, which then read 343 ps of slew against 320 once routed. It runs
+# only where the extraction shows a slew or capacitance pin over the limit.
+if {[dict get $before slew] + [dict get $before capacitance] > 0} {
+  repair_design_helper
+} else {
+  utl::info FLW 966 "ECO: no slew or capacitance pin over the limit on extracted wires, repair_design left out"
+}
 
 # Setup repair may take SLVT logic cells and hold repair the kit's delay
 # cells, as after the clock tree.
@@ -268,6 +281,9 @@ if {![design_is_routed]} {
 ::eco_extract $block $::env(RESULTS_DIR)/5_2_route_eco.spef
 set after [::eco_figures]
 write_db $::env(RESULTS_DIR)/5_2_route.odb
+if {[dict get $after slew] > [dict get $before slew]} {
+  utl::warn FLW 967 "ECO: [dict get $after slew] slew pins over the limit on extracted wires, [dict get $before slew] before it"
+}
 utl::info FLW 964 [format "ECO: setup WNS %.1f to %.1f ps, TNS %.1f to %.1f ps (slow); hold WNS %.1f to %.1f ps (fast), %.1f to %.1f ps (slow); slew pins %d to %d; %d cells added, %d resized; %d nets routed again; %d DRC violations, %d antenna nets; %d s" \
   [dict get $before setup_wns] [dict get $after setup_wns] [dict get $before setup_tns] [dict get $after setup_tns] \
   [dict get $before hold_wns] [dict get $after hold_wns] [dict get $before hold_slow] [dict get $after hold_slow] [dict get $before slew] [dict get $after slew] \
