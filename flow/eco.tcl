@@ -9,6 +9,25 @@ set start_time [clock seconds]
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
+# ROUTED INPUT
+# The ECO needs a routing without violations. On a copy of the release run's
+# fetch-and-commit, left with 60 violations by its 20 passes, the ECO's route
+# started at 3,813 violations and stood at 434 after 16 more passes. With
+# violations left by routing, the database goes on as routed and sign-off
+# reports them.
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $drc_report]} {
+  error "ECO: no routing report $drc_report"
+}
+set stream [open $drc_report]
+set route_violations [regexp -all -line {^violation type:} [read $stream]]
+close $stream
+if {$route_violations > 0} {
+  file copy -force $::env(RESULTS_DIR)/5_2_route_pre_eco.odb $::env(RESULTS_DIR)/5_2_route.odb
+  utl::warn FLW 968 "ECO: routing left $route_violations violations ($drc_report), so no ECO is made and 5_2_route.odb stays as routed"
+  exit
+}
+
 # EXTRACTED PARASITICS
 # Both corners read the one extraction, as the finishing stage does.
 # Extraction encodes every wire again, and the detailed router then took the
