@@ -46,6 +46,8 @@ export PLACE_DENSITY = 0.60
 # to one M3 spacing violation by its 17th pass and kept it until the run was
 # stopped at pass 46, more than five hours in: the output pin of an AND2x2 at
 # (44.66, 126.63) lies under the VSS via stack from the M2 rail to an M5
-# strap. The router stops after 20 passes, so that a stuck violation is left
-# for sign-off's DRC to report rather than holding up the top.
-export DETAILED_ROUTE_END_ITERATION = 20
+# strap. In the make signoff run of 741ccfa the router was still clearing
+# violations when it stopped at 20 passes (92, 70, 60 in the last three, 55 of
+# them in the north-east corner). It now has the flow's default of 64 passes,
+# which stays as the guard against a violation that does not clear.
+export DETAILED_ROUTE_END_ITERATION = 64
