@@ -60,7 +60,8 @@ proc ::eco_figures {} {
     hold_wns [expr {[sta::worst_slack_scene fast min] * 1e12}] \
     hold_slow [expr {[sta::worst_slack_scene slow min] * 1e12}] \
     slew [sta::max_slew_violation_count] \
-    capacitance [sta::max_capacitance_violation_count]]
+    capacitance [sta::max_capacitance_violation_count] \
+    slew_slack [sta::max_slew_check_slack]]
 }
 ::eco_extract $block $::env(RESULTS_DIR)/5_2_route_pre_eco.spef
 set before [::eco_figures]
@@ -95,12 +96,191 @@ proc ::eco_net_pins {block} {
 set cells_before [::eco_cells $block]
 set pins_before [::eco_net_pins $block]
 
+# CLOCK SINKS FAR FROM THEIR LEAF
+# The tree builder can hang an outlying register on a leaf buffer far away:
+# in fetch-and-commit of the make signoff run of 18d49ec one leaf drove two
+# flops 43 and 66 um from it, and sign-off read 64.2 ps of slew at the first
+# (60 allowed at TT). A register clock pin further than ECO_CLOCK_SINK_UM from
+# its leaf driver moves to the nearest leaf net behind the same clock gate or
+# port, through the same number of inverters; timing repair below then sees
+# its new arrival.
+proc ::eco_clock_root {iterm} {
+  set inverters 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match INV* $master] || [string match CKINV* $master]} {
+      incr inverters
+    } elseif {![string match BUF* $master]} {
+      return [list [$inst getName] [expr {$inverters % 2}]]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      foreach bterm [$net getBTerms] {
+        return [list port:[$bterm getName] [expr {$inverters % 2}]]
+      }
+      return ""
+    }
+    set iterm $driver
+  }
+  return ""
+}
+set sink_limit [expr {[info exists ::env(ECO_CLOCK_SINK_UM)] ? $::env(ECO_CLOCK_SINK_UM) : 30.0}]
+set dbu [$block getDbUnitsPerMicron]
+set leaves {}
+foreach net [$block getNets] {
+  if {![string match clknet_leaf* [$net getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set root [::eco_clock_root $iterm]
+      if {$root ne ""} {
+        lassign [$iterm getAvgXY] found x y
+        lappend leaves [list $net $root $x $y]
+      }
+    }
+  }
+}
+set clock_moves 0
+foreach leaf $leaves {
+  lassign $leaf net root x y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isSequential]
+        || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found sink_x sink_y
+    set distance [expr {(abs($sink_x - $x) + abs($sink_y - $y)) / double($dbu)}]
+    if {$distance <= $sink_limit} {
+      continue
+    }
+    set best ""
+    set best_distance $distance
+    foreach other $leaves {
+      lassign $other other_net other_root other_x other_y
+      if {$other_net eq $net || $other_root ne $root} {
+        continue
+      }
+      set other_distance [expr {(abs($sink_x - $other_x) + abs($sink_y - $other_y)) / double($dbu)}]
+      if {$other_distance < $best_distance} {
+        set best $other_net
+        set best_distance $other_distance
+      }
+    }
+    if {$best eq ""} {
+      utl::warn FLW 969 [format "ECO: %s is %.1f um from its leaf driver and no leaf behind %s is nearer" \
+        [$iterm getName] $distance [lindex $root 0]]
+      continue
+    }
+    utl::info FLW 970 [format "ECO: %s moves from %s (%.1f um) to %s (%.1f um)" \
+      [$iterm getName] [$net getName] $distance [$best getName] $best_distance]
+    $iterm disconnect
+    $iterm connect $best
+    incr clock_moves
+  }
+}
+
 # REPAIR
 # The resizer keeps the extracted parasitics of every net it leaves alone and
 # estimates the nets that it changes from placement. On a routed block
 # repair_timing takes its estimates from global routes instead, which hold
 # nothing for routed nets, and rebuffering stopped with RSZ-0074. So
 # design_is_routed answers 0 while the repairs run.
+# SLEW ON EXTRACTED WIRES
+# repair_design judges every net on estimated wires, not only the nets it
+# changes. On a copy of the release top, with no slew pin over the limit on
+# extracted wires, it found 24 on the estimate and rebuffered a 72-load net
+# that then read 343 ps against 320 once routed; on fetch-and-commit of the
+# make signoff run of 3b6adcb it added 233 cells for 12 slew pins and left 30,
+# with setup at -1.2 ps. So the ECO sizes up the drivers of the nets that miss
+# on the extracted wires instead, one drive strength a round, and the wires
+# stay as they are.
+proc ::eco_slew_pins {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+proc ::eco_dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc ::eco_stronger {master} {
+  if {![regexp {^(.*x)([0-9]+(?:p[0-9]+)?)(f?)(_ASAP7_\w+)$} [$master getName] -> base drive fast suffix]} {
+    return ""
+  }
+  set current [string map {p .} $drive]
+  set best ""
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {![regexp "^[string map {. \\.} $base](\[0-9\]+(?:p\[0-9\]+)?)f?$suffix\$" [$other getName] -> other_drive]} {
+        continue
+      }
+      set value [string map {p .} $other_drive]
+      if {$value > $current && ($best eq "" || $value < $best_drive) && ![::eco_dont_use [$other getName]]} {
+        set best $other
+        set best_drive $value
+      }
+    }
+  }
+  return $best
+}
+set slew_resized {}
+for {set round 0} {$round < 4} {incr round} {
+  set pins [::eco_slew_pins]
+  if {![llength $pins]} {
+    break
+  }
+  set drivers {}
+  foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        dict set drivers [[$other getInst] getName] 1
+      }
+    }
+  }
+  set changed 0
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    set stronger [::eco_stronger [$inst getMaster]]
+    if {$stronger eq ""} {
+      utl::warn FLW 971 "ECO: [$inst getName] ([[$inst getMaster] getName]) drives a net over the slew limit and has no stronger size"
+      continue
+    }
+    $inst swapMaster $stronger
+    lappend slew_resized $name
+    incr changed
+  }
+  if {!$changed} {
+    break
+  }
+}
+utl::info FLW 966 "ECO: [llength [lsort -unique $slew_resized]] drivers sized up for slew on extracted wires, [llength [::eco_slew_pins]] slew pins left"
+
 global_route -start_incremental -allow_congestion
 est::set_parasitics_src placement
 rename design_is_routed eco_design_is_routed
@@ -109,16 +289,6 @@ proc design_is_routed {args} {
 }
 if {[info exists ::env(ECO_SETUP_SLACK_MARGIN)] && $::env(ECO_SETUP_SLACK_MARGIN) ne ""} {
   set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_SLACK_MARGIN)
-}
-# repair_design judges every net on estimated wires, not only the nets it
-# changes. On a copy of the release top, with no slew or capacitance pin over
-# the limit on extracted wires, it found 24 on the estimate and rebuffered a
-# 72-load net, which then read 343 ps of slew against 320 once routed. It runs
-# only where the extraction shows a slew or capacitance pin over the limit.
-if {[dict get $before slew] + [dict get $before capacitance] > 0} {
-  repair_design_helper
-} else {
-  utl::info FLW 966 "ECO: no slew or capacitance pin over the limit on extracted wires, repair_design left out"
 }
 
 # Setup repair may take SLVT logic cells and hold repair the kit's delay
@@ -299,9 +469,34 @@ if {![design_is_routed]} {
 # RESULT
 ::eco_extract $block $::env(RESULTS_DIR)/5_2_route_eco.spef
 set after [::eco_figures]
-write_db $::env(RESULTS_DIR)/5_2_route.odb
+# An ECO that leaves the block worse on its extracted wires is not taken: more
+# slew pins, a setup or hold miss that grew, or routing violations. On
+# fetch-and-commit of the make signoff run of 3b6adcb, repair on estimated
+# wires in its full north strip gave 12 to 30 slew pins and setup +15.0 to
+# -1.2 ps; with drivers sized instead, hold buffers still left nets at 504 ps
+# of slew once routed. The routed database then goes on unchanged.
+set worse {}
 if {[dict get $after slew] > [dict get $before slew]} {
-  utl::warn FLW 967 "ECO: [dict get $after slew] slew pins over the limit on extracted wires, [dict get $before slew] before it"
+  lappend worse "slew pins [dict get $before slew] to [dict get $after slew]"
+}
+if {[dict get $after slew_slack] < 0 && [dict get $after slew_slack] < [dict get $before slew_slack] - 1.0} {
+  lappend worse [format "worst slew slack %.1f to %.1f ps" [dict get $before slew_slack] [dict get $after slew_slack]]
+}
+foreach {key side} {setup_wns "setup (slow)" hold_wns "hold (fast)" hold_slow "hold (slow)"} {
+  set was [dict get $before $key]
+  set now [dict get $after $key]
+  if {$now < 0 && $now < $was} {
+    lappend worse [format "%s %.1f to %.1f ps" $side $was $now]
+  }
+}
+if {$violations > 0} {
+  lappend worse "$violations routing violations"
+}
+if {[llength $worse]} {
+  file copy -force $::env(RESULTS_DIR)/5_2_route_pre_eco.odb $::env(RESULTS_DIR)/5_2_route.odb
+  utl::warn FLW 967 "ECO not taken, it made the block worse: [join $worse {; }]. 5_2_route.odb stays as routed"
+} else {
+  write_db $::env(RESULTS_DIR)/5_2_route.odb
 }
 utl::info FLW 964 [format "ECO: setup WNS %.1f to %.1f ps, TNS %.1f to %.1f ps (slow); hold WNS %.1f to %.1f ps (fast), %.1f to %.1f ps (slow); slew pins %d to %d; %d cells added, %d resized; %d nets routed again; %d DRC violations, %d antenna nets; %d s" \
   [dict get $before setup_wns] [dict get $after setup_wns] [dict get $before setup_tns] [dict get $after setup_tns] \
