@@ -101,9 +101,13 @@ set pins_before [::eco_net_pins $block]
 # in fetch-and-commit of the make signoff run of 18d49ec one leaf drove two
 # flops 43 and 66 um from it, and sign-off read 64.2 ps of slew at the first
 # (60 allowed at TT). A register clock pin further than ECO_CLOCK_SINK_UM from
-# its leaf driver moves to the nearest leaf net behind the same clock gate or
-# port, through the same number of inverters; timing repair below then sees
-# its new arrival.
+# its leaf driver moves to the nearest leaf net of the same tree, behind the
+# same clock gate or port and through the same number of inverters; timing
+# repair below then sees its new arrival. Any leaf behind the port was not
+# enough: in the bank of the make signoff run of 0fcc325 the ECO moved
+# u_pipeline.pointer[1] from a register leaf to a leaf of the tree that feeds
+# the clock gates' balance chains, 87 ps before the registers' mean, against
+# 55.6 ps allowed.
 proc ::eco_clock_root {iterm} {
   set inverters 0
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -147,7 +151,10 @@ foreach net [$block getNets] {
       set root [::eco_clock_root $iterm]
       if {$root ne ""} {
         lassign [$iterm getAvgXY] found x y
-        lappend leaves [list $net $root $x $y]
+        # The leaf's tree (clk_regs, clk or a gate's net) is the part of its
+        # name after the index: leaves of one tree stand at one depth.
+        regexp {^clknet_leaf_[0-9]+_(.*)$} [$net getName] -> tree
+        lappend leaves [list $net [list {*}$root $tree] $x $y]
       }
     }
   }
