@@ -809,9 +809,13 @@ tag SRAM instead.
 Fetch-and-commit
 ~~~~~~~~~~~~~~~~
 
-The AXI and security pins are on the north edge. The port groups of banks 0 and 1
-are on the west edge and those of banks 2 and 3 on the east edge, at their north
-ends. The two park SRAMs are stacked in the south-east corner, beat 1 below beat
+The AXI and security pins are on the north edge, from west to east: security,
+write address, read address, write response, read data, write data. The read
+data channel takes the middle, nearer the park SRAMs' pins, and the write data
+channel, registered outputs with no hold buffers, the east end, where the ports
+of banks 2 and 3 enter too. The port groups of banks 0 and 1 are on the west
+edge and those of banks 2 and 3 on the east edge, at their north ends, sharing
+the height above the park stack. The two park SRAMs are stacked in the south-east corner, beat 1 below beat
 0, with their pins facing west. This leaves the logic one connected area, a strip
 of 14.1 um beside the stack and the north 34 um across the full width. The AXI
 registers, the tracker SRAM, the miss buffers, the fill engine and the change

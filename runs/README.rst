@@ -432,3 +432,93 @@ that decided something have a record beside this table.
      - not applicable
      - not applicable
      - closure
+   * - global route, north edge with the read data in the middle (``b0345fe``)
+     - ``ocu_fetch``
+     - global route
+     - +57.0
+     - 0
+     - -1.2 (FF)
+     - 0
+     - not run
+     - 2,050
+     - closure_2
+   * - the same with one site of padding a side, density 0.80
+     - ``ocu_fetch``
+     - tree stage, stopped in legalization (DPL-0036)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not reached
+     - closure_2
+   * - ECO trials on copies of the release run (first script)
+     - ``ocu_hub``, ``ocu_fetch``
+     - ECO
+     - +36.0 (top)
+     - 0
+     - +7.6 (FF), 34 slew pins (top); fetch stopped at 434 violations
+     - not applicable
+     - 0 (top)
+     - not recorded
+     - closure_2
+   * - make signoff, run 1 (``18d49ec``)
+     - ``ocu_bank``
+     - GDS, ECO taken
+     - +38.0
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 3,971
+     - closure_2
+   * - make signoff, run 1 (``18d49ec``)
+     - ``ocu_fetch``
+     - GDS, 20 routing passes, no ECO
+     - +15.0
+     - 0
+     - -2.5 (FF)
+     - 0
+     - 5 after 20 passes
+     - 2,050
+     - closure_2
+   * - make signoff, run 1 (``18d49ec``)
+     - ``ocu_hub``
+     - GDS, ECO taken
+     - +134.6 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - 0
+     - 2,474
+     - closure_2
+   * - flat timing, run 1
+     - all, flat
+     - ``sta``, extracted
+     - +18.0
+     - 0
+     - -0.5 (FF), 1 endpoint
+     - not applicable
+     - not applicable
+     - not applicable
+     - closure_2
+   * - make signoff, run 2 (``0fcc325``), routing up to 64 passes
+     - ``ocu_fetch``
+     - GDS, routed clean in 22 passes, ECO not taken
+     - +15.0
+     - 0
+     - -2.5 (FF)
+     - 0
+     - 0
+     - 2,050
+     - closure_2
+   * - make signoff, run 2 (``0fcc325``), stopped while the top routed
+     - ``ocu_bank``
+     - GDS, ECO taken (one clock pin moved)
+     - +38.4
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 3,971
+     - closure_2
