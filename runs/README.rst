@@ -522,3 +522,43 @@ that decided something have a record beside this table.
      - 0
      - 3,971
      - closure_2
+   * - make signoff, run 3 (``b498020``)
+     - ``ocu_bank``
+     - GDS, ECO taken
+     - +38.3
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 3,971
+     - closure_2
+   * - make signoff, run 3 (``b498020``)
+     - ``ocu_fetch``
+     - GDS, routed clean in 22 passes, ECO not taken
+     - +15.0
+     - 0
+     - -2.5 (FF)
+     - 0
+     - 0
+     - 2,050
+     - closure_2
+   * - make signoff, run 3 (``b498020``)
+     - ``ocu_hub``
+     - GDS, ECO taken
+     - +98.6 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - 0
+     - 0
+     - 2,492
+     - closure_2
+   * - flat timing, run 3
+     - all, flat
+     - ``sta``, extracted
+     - +18.0
+     - 0
+     - -0.6 (FF), 1 endpoint
+     - not applicable
+     - not applicable
+     - not applicable
+     - closure_2

@@ -213,3 +213,87 @@ um away, with a second flop 66.0 um away on the same leaf. The tree stage's data
 of a trial build from the same inputs already had them. The bank has one such flop
 (``u_pipeline.pointer[1]``, 65.4 um, within the limit). The ECO's step 3
 moves them, but fetch-and-commit's ECO was not taken, so the miss stands.
+
+Run 3: the result
+-----------------
+
+``make signoff`` of ``b498020`` in the checkout, pinned thread counts; the
+texts (not the names) of ``signoff/pending`` rows were brought to these
+figures after the run. ``scripts/signoff_summary.py``: 12 of 15 steps passed
+(the sign-off of fetch-and-commit and of the top are open, flat timing fails).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup SS
+     - hold
+     - DRC, LVS
+     - IR drop
+     - slew pins
+     - hold buffers
+     - SLVT
+     - detailed route
+   * - ``ocu_bank``
+     - ``SIGNOFF PASS``, 28 passed
+     - +38.3 ps, TNS 0
+     - +8.7 ps (FF)
+     - 0, pass
+     - 0.33%
+     - 0
+     - 7.27%
+     - 10.9%
+     - 1 h 04 min, 7 passes (run 1, the same routing)
+   * - ``ocu_fetch``
+     - ``SIGNOFF OPEN``, 25 passed
+     - +15.0 ps, TNS 0
+     - -2.5 ps (FF), 1 of 7,805 endpoints
+     - 0, pass
+     - 0.95%
+     - 12 at SS (worst 0.3296 ns), 8 at FF; one clock pin at 64.2 ps (TT)
+     - 8.61%
+     - 10.4%
+     - 1 h 55 min, 22 passes (run 2's second checkout)
+   * - ``ocu_hub``
+     - ``SIGNOFF OPEN``, 28 passed (levels open on fetch-and-commit)
+     - +98.6 ps, TNS 0
+     - +9.2 ps
+     - 0, pass
+     - 1.02%
+     - 0
+     - 9.20%
+     - 0%
+     - 19 min at 13 threads, 7 passes
+
+The top's ECO moved six of its register clock pins 37 to 66 um nearer to a
+leaf of their tree and added 43 hold cells (hold +4.0 to +9.2 ps at FF).
+
+Flat timing (``make flat-timing`` in the run): setup +18.0 ps (func SS) and
++876.9 ps (shift SS); hold -0.6 ps at FF in both modes on one endpoint, the
+same scan path inside fetch-and-commit that misses alone; insertion 525.9 ps
+(at most 595); skew 120.0 ps against 100, from u_bank0's
+``entry_gn[28][19]`` (525.9 ps late) to the top's ``u_regs/write_q`` (400.2
+ps early); midway arrivals 430.1 to 490.6 ps around M 469.3 ps; bank trees
+33.6 ps and fetch-and-commit's 49.8 ps against 30; fetch-and-commit's mean
+13.1 ps and the top's flops 21.8 ps before M. Standard cells as
+``scripts/check_targets.py`` counts them: 4 x 27,020 + 15,042 + 17,017 =
+140,139.
+
+With the derates, a sink's late and early arrival lie about 59 ps apart at
+this insertion (525.9 late against 490.6 midway, 400.2 early against 430.1),
+so a skew of 100 ps needs the midway arrivals within about 41 ps, with the
+bank trees alone spreading 33.6 ps. The clock balance, the trunk pads and the
+ECO's clock moves have not reached that; less insertion or a tighter tree in
+every partition is what is left.
+
+What is open
+------------
+
+* Fetch-and-commit's hold (-2.5 ps, one scan path), its 12 slew pins and one
+  clock pin: the ECO meets all three on extracted wires, but its hold repair,
+  which judges estimated wires, leaves new slew misses in the north strip, so
+  it is not taken. A hold repair on the extracted wires (a delay cell at each
+  failing endpoint) is the next step.
+* The skew and the clock budget items above.
+* The top's flops sit 21.8 ps before M; not looked into.
