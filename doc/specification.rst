@@ -899,6 +899,24 @@ every flop and SRAM clock pin, and the SRAM pins hang on the register tree, not 
 a macro tree of their own. ``pclk`` enters on the west edge and has a small tree
 for the APB slave only.
 
+Pads on the trunk and at the root of the flops' tree are buffers of the tree's
+size, about 21 ps each at SS. Each chain of pads ends with a trim: one of its
+pads at a slower size, or one more pad, whichever brings the chain nearest its
+target. The flops' tree is tuned to 12.8 ps after the mean of the partition
+sinks on the placement estimate. That was the gap routing opened in the make
+signoff run of ``b498020``: against the partitions, the routed flops arrived
+12.8 ps earlier than the estimate had them (run record Closure, third pass).
+
+The routed partition trees spread wider than their 30 ps share (Clock latency
+budget). The sinks on one leaf net arrive within about 1 ps of each other (4.2
+ps at most in fetch-and-commit), so the spread lies between the leaves. The
+ECO stage has a clock pass for this, off by default: a leaf whose earliest
+sink arrives more than a set spread before the partition's latest sink gets
+buffers in front of its leaf buffer, on the extracted wires. In
+fetch-and-commit it narrowed the routed tree by 2.5 ps only, since its early
+leaves lie in the full north strip and a buffer finds no room beside them
+(run record Closure, third pass).
+
 Clock latency budget
 ~~~~~~~~~~~~~~~~~~~~
 

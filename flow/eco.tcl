@@ -1,5 +1,19 @@
+# PASSES
+# The repair pass starts from the routed database (5_2_route_pre_eco.odb).
+# With ECO_CLOCK_SPREAD_PS set, make runs a clock pass after it, which starts
+# from the repair pass's result (ECO_INPUT, 5_2_route_eco_repair.odb) and
+# names its files by ECO_STEM. Each writes
+# 5_2_route.odb: its own result when taken, or else its input unchanged, so
+# that a clock pass that is not taken loses nothing of the repair pass.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route_pre_eco.odb"}]
+set eco_stem [expr {[info exists ::env(ECO_STEM)] ? $::env(ECO_STEM) : "5_2_route_eco"}]
+load_design $eco_input 5_1_grt.sdc
+proc ::eco_keep_input {} {
+  if {$::eco_input ne "5_2_route.odb"} {
+    file copy -force $::env(RESULTS_DIR)/$::eco_input $::env(RESULTS_DIR)/5_2_route.odb
+  }
+}
 set_thread_count $::env(NUM_CORES)
 # The flow's stages each set the cells to avoid; a session of its own must too.
 # Without it, the top's first ECO on a copy of the release run buffered a
@@ -23,8 +37,8 @@ set stream [open $drc_report]
 set route_violations [regexp -all -line {^violation type:} [read $stream]]
 close $stream
 if {$route_violations > 0} {
-  file copy -force $::env(RESULTS_DIR)/5_2_route_pre_eco.odb $::env(RESULTS_DIR)/5_2_route.odb
-  utl::warn FLW 968 "ECO: routing left $route_violations violations ($drc_report), so no ECO is made and 5_2_route.odb stays as routed"
+  ::eco_keep_input
+  utl::warn FLW 968 "ECO: routing left $route_violations violations ($drc_report), so no ECO is made and 5_2_route.odb stays as its input $eco_input"
   exit
 }
 
@@ -63,7 +77,7 @@ proc ::eco_figures {} {
     capacitance [sta::max_capacitance_violation_count] \
     slew_slack [sta::max_slew_check_slack]]
 }
-::eco_extract $block $::env(RESULTS_DIR)/5_2_route_pre_eco.spef
+::eco_extract $block $::env(RESULTS_DIR)/${eco_stem}_input.spef
 set before [::eco_figures]
 utl::info FLW 960 [format "ECO input: setup WNS %.1f ps, TNS %.1f ps (slow); hold WNS %.1f ps (fast), %.1f ps (slow); %d slew and %d capacitance pins over the limit" \
   {*}[dict values $before]]
@@ -95,6 +109,167 @@ proc ::eco_net_pins {block} {
 }
 set cells_before [::eco_cells $block]
 set pins_before [::eco_net_pins $block]
+
+# LEGALIZATION AND ROUTING OF A PASS
+# The cells and net pins before the pass are given; the changes since are
+# legalized and their nets routed again. stem names the pass's reports.
+proc ::eco_route_changes {cells_before pins_before stem} {
+  set block [ord::get_db_block]
+  # CHANGES
+  # Pin swaps change nets without changing a cell.
+  set cells_after [::eco_cells $block]
+  set added {}
+  set resized {}
+  dict for {name cell} $cells_after {
+    if {![dict exists $cells_before $name]} {
+      lappend added $name
+    } elseif {[lindex $cell 0] ne [lindex [dict get $cells_before $name] 0]} {
+      lappend resized $name
+    }
+  }
+  set removed {}
+  dict for {name cell} $cells_before {
+    if {![dict exists $cells_after $name]} {
+      lappend removed $name
+    }
+  }
+  set pins_after [::eco_net_pins $block]
+  set changed_nets {}
+  dict for {name names} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $names} {
+      lappend changed_nets $name
+    }
+  }
+  if {![llength [concat $added $resized $removed $changed_nets]]} {
+    return [dict create changes 0 added 0 resized 0 reroute 0 violations 0 antenna 0]
+  }
+
+  # LEGALIZATION
+  # Every cell that the repair left alone is locked, so that only new and
+  # resized cells move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [dict get $cells_after $name]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # WIRES OF CHANGED NETS
+  # A net is routed again when its pins changed or one of its cells is new,
+  # moved or changed size.
+  set cells_after [::eco_cells $block]
+  set placed {}
+  dict for {name cell} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $cell} {
+      dict set placed $name 1
+    }
+  }
+  set reroute {}
+  foreach name $changed_nets {
+    dict set reroute $name 1
+  }
+  dict for {name names} $pins_after {
+    foreach pin $names {
+      if {[dict exists $placed [string range $pin 0 [string last / $pin]-1]]} {
+        dict set reroute $name 1
+        break
+      }
+    }
+  }
+  proc ::eco_unroute {block name} {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  foreach name [dict keys $reroute] {
+    ::eco_unroute $block $name
+  }
+  utl::info FLW 962 "ECO $stem: [llength $added] cells added, [llength $resized] resized, [llength $removed] removed, [dict size $placed] placed again; [dict size $reroute] nets to route again"
+
+  # ROUTING
+  global_route -end_incremental -allow_congestion
+  set route_args {}
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt
+
+  # The clock nets' double-spacing rules are taken off for the route and put
+  # back after it. Read back from the database, the clock wires broke those
+  # rules against the rails in 881 places on a block routed clean, and the
+  # router spent its passes ripping up the tree.
+  set clock_rules {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend clock_rules $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+
+  # The router can stop on a pin without an access point (DRT-1231) of a net
+  # that kept its wires. That net loses its wires too, and the route runs again.
+  set attempts 0
+  while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set blocked {}
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+      set iterm [$block findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend blocked [[$iterm getNet] getName]
+      }
+    }
+    incr attempts
+    if {![llength $blocked] || $attempts > 3} {
+      error "ECO routing failed: $message"
+    }
+    utl::warn FLW 963 "ECO: pins without access on [llength $blocked] nets ([join $blocked {, }]), their wires are routed again"
+    foreach name $blocked {
+      ::eco_unroute $block $name
+      dict set reroute $name 1
+    }
+  }
+  set violations [drt::detailed_route_num_drvs]
+  foreach {net rule} $clock_rules {
+    $net setNonDefaultRule $rule
+  }
+  set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log]
+  if {![design_is_routed]} {
+    error "ECO left unrouted nets"
+  }
+  return [dict create changes [llength [concat $added $resized $removed $changed_nets]] \
+    added [llength $added] resized [llength $resized] reroute [dict size $reroute] \
+    violations $violations antenna $antenna_nets]
+}
+
+# The clock pass (CLOCK LEAVES below) routes its changes before repair, so
+# that repair and hold judge the new clock arrivals on extracted wires.
+set clock_leaves [expr {[info exists ::env(ECO_CLOCK_SPREAD_PS)] && $::env(ECO_CLOCK_SPREAD_PS) ne ""}]
+if {$clock_leaves} {
+  global_route -start_incremental -allow_congestion
+}
 
 # CLOCK SINKS FAR FROM THEIR LEAF
 # The tree builder can hang an outlying register on a leaf buffer far away:
@@ -198,6 +373,227 @@ foreach leaf $leaves {
   }
 }
 
+# CLOCK LEAVES ON EXTRACTED WIRES
+# The routed trees spread wider than the tree stage had them: in the make
+# signoff run of b498020 fetch-and-commit's sinks arrived over 49.8 ps and
+# each bank's over 33.6 ps, against 30 (make flat-timing). With
+# ECO_CLOCK_SPREAD_PS set, a leaf buffer whose earliest sink arrives more than
+# that before the level's latest sink (midway arrivals at SS, extracted wires)
+# gets buffers of CLOCK_BALANCE_CELL in front of it, beside it, as many as
+# bring its earliest sink nearest that floor without taking its latest past
+# the level's latest, with ECO_CLOCK_STEP_PS taken for the delay of one. The
+# tree stage's balance measured 19.6 to 21.0 ps for such a buffer in front of
+# a clock gate or a buffer of its chain. The changes are routed and extracted
+# before repair, which then sees the new arrivals.
+if {[info exists ::env(ECO_CLOCK_SPREAD_PS)] && $::env(ECO_CLOCK_SPREAD_PS) ne ""} {
+  if {[info commands ::clock_arrival::at_vertex] eq ""} {
+    source /opt/signoff/sdc.tcl
+  }
+  proc ::eco_arrival {iterm} {
+    sta::worst_slack_cmd max
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      return ""
+    }
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $found clk slow]} {
+      return ""
+    }
+    return [dict get $found clk slow]
+  }
+  proc ::eco_leaf_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {([$master isSequential] || [$master isBlock]) && ![string match ICG* [$master getName]]} {
+        lappend sinks $iterm
+      }
+    }
+    return $sinks
+  }
+  proc ::eco_leaf_times {leaf_nets} {
+    set times {}
+    foreach net $leaf_nets {
+      set arrivals {}
+      foreach iterm [::eco_leaf_sinks $net] {
+        set time [::eco_arrival $iterm]
+        if {$time ne ""} {
+          lappend arrivals $time
+        }
+      }
+      if {[llength $arrivals]} {
+        dict set times $net [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+      }
+    }
+    return $times
+  }
+  proc ::eco_leaf_driver {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [$iterm getInst]
+      }
+    }
+    return ""
+  }
+  proc ::eco_pad_count {leaf} {
+    set count 0
+    set net [[$leaf findITerm A] getNet]
+    while {[set driver [::eco_leaf_driver $net]] ne "" && [string match eco_clkpad_* [$driver getName]]} {
+      incr count
+      set net [[$driver findITerm A] getNet]
+    }
+    return $count
+  }
+  proc ::eco_set_pads {leaf count} {
+    set block [ord::get_db_block]
+    set input [$leaf findITerm A]
+    set net [$input getNet]
+    while {[set driver [::eco_leaf_driver $net]] ne "" && [string match eco_clkpad_* [$driver getName]]} {
+      set net [[$driver findITerm A] getNet]
+      set output [[$driver findITerm Y] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $output
+    }
+    $input connect $net
+    set master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_CELL)]
+    lassign [$leaf getLocation] x y
+    regsub -all {[^A-Za-z0-9_]} [$leaf getName] _ base
+    for {set index 0} {$index < $count} {incr index} {
+      set pad [odb::dbInst_create $block $master eco_clkpad_${base}_$index]
+      set padded [odb::dbNet_create $block eco_clkpad_net_${base}_$index]
+      $padded setSigType CLOCK
+      [$pad findITerm A] connect $net
+      [$pad findITerm Y] connect $padded
+      $pad setLocation $x $y
+      $pad setPlacementStatus PLACED
+      $input disconnect
+      $input connect $padded
+      set net $padded
+    }
+  }
+  # Every clock net that a buffer or inverter drives to a register or SRAM
+  # clock pin counts: the tree's leaves, the gated subtrees' last nets and
+  # the SRAMs' own leaves. In fetch-and-commit of the make signoff run of
+  # b498020 they were 223 nets of 2,408 sinks, spread 0.7 ps within a net at
+  # the median and 4.2 ps at most, so the spread lies between the nets.
+  set spread [expr {$::env(ECO_CLOCK_SPREAD_PS) * 1e-12}]
+  set leaf_nets {}
+  foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]] || ![llength [::eco_leaf_sinks $net]]} {
+      continue
+    }
+    set driver [::eco_leaf_driver $net]
+    if {$driver ne "" && [regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+      lappend leaf_nets $net
+    }
+  }
+  proc ::eco_leaf_range {times} {
+    set latest 0.0
+    set earliest 1.0
+    dict for {net range} $times {
+      set latest [expr {max($latest, [lindex $range 1])}]
+      set earliest [expr {min($earliest, [lindex $range 0])}]
+    }
+    return [list $earliest $latest]
+  }
+  set times [::eco_leaf_times $leaf_nets]
+  lassign [::eco_leaf_range $times] earliest latest
+  set leaf_range_before [list $earliest $latest]
+  set floor [expr {$latest - $spread}]
+  utl::info FLW 976 [format "ECO clock leaves: %d leaves, sinks at %.1f to %.1f ps (SS, midway), floor %.1f ps" \
+    [dict size $times] [expr {$earliest * 1e12}] [expr {$latest * 1e12}] [expr {$floor * 1e12}]]
+  # The step is the delay of one buffer in front of a leaf buffer at SS.
+  set step [expr {$::env(ECO_CLOCK_STEP_PS) * 1e-12}]
+  set over [expr {([info exists ::env(ECO_CLOCK_OVER_PS)] ? $::env(ECO_CLOCK_OVER_PS) : 2.0) * 1e-12}]
+  set changed 0
+  set total 0
+  set pad_leaves {}
+  dict for {net range} $times {
+    lassign $range low high
+    if {$low >= $floor} {
+      continue
+    }
+    # As many buffers as take the earliest sink to the floor, fewer where the
+    # latest would pass the level's latest by more than ECO_CLOCK_OVER_PS.
+    set wanted [expr {int(ceil(($floor - $low) / $step - 0.05))}]
+    while {$wanted > 0 && $high + $wanted * $step > $latest + $over} {
+      incr wanted -1
+    }
+    if {$wanted} {
+      dict set pad_leaves [::eco_leaf_driver $net] $wanted
+    }
+  }
+  # PADS IN PLACE
+  # A pad far from its leaf buffer drives a long wire: in fetch-and-commit's
+  # full north strip, legalization put 49 of 110 pads more than 3 um from
+  # their leaf and one 21 um, and that leaf's sinks went 40 ps later. The
+  # pads are legalized among the locked cells, and a leaf whose pad moved
+  # more than ECO_CLOCK_PAD_UM keeps no pad.
+  set pad_limit [expr {([info exists ::env(ECO_CLOCK_PAD_UM)] ? $::env(ECO_CLOCK_PAD_UM) : 3.0) * $dbu}]
+  set wanted_locations {}
+  dict for {leaf count} $pad_leaves {
+    ::eco_set_pads $leaf $count
+    dict set wanted_locations $leaf [$leaf getLocation]
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_clkpad_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set moved_away 0
+  dict for {leaf count} $pad_leaves {
+    lassign [dict get $wanted_locations $leaf] x y
+    set far 0
+    set net [[$leaf findITerm A] getNet]
+    while {[set driver [::eco_leaf_driver $net]] ne "" && [string match eco_clkpad_* [$driver getName]]} {
+      lassign [$driver getLocation] pad_x pad_y
+      if {abs($pad_x - $x) + abs($pad_y - $y) > $pad_limit} {
+        set far 1
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$far} {
+      ::eco_set_pads $leaf 0
+      dict unset pad_leaves $leaf
+      incr moved_away
+    } else {
+      incr changed
+      incr total $count
+    }
+  }
+  set leaf_changes $changed
+  utl::info FLW 977 [format "ECO clock leaves: %d leaves get %d buffers, step %.1f ps; %d leaves keep none, their pads would stand more than %.1f um away" \
+    $changed $total [expr {$step * 1e12}] $moved_away [expr {$pad_limit / double($dbu)}]]
+  if {$changed} {
+    set clock_pass [::eco_route_changes $cells_before $pins_before ${eco_stem}_leaves]
+    if {[dict get $clock_pass violations] > 0} {
+      ::eco_keep_input
+      utl::warn FLW 967 "ECO not taken: the clock leaves' routing left [dict get $clock_pass violations] violations. 5_2_route.odb stays as its input $eco_input"
+      exit
+    }
+    ::eco_extract [ord::get_db_block] $::env(RESULTS_DIR)/${eco_stem}_leaves.spef
+    utl::info FLW 979 [format "ECO after the clock pass: setup WNS %.1f ps, TNS %.1f ps (slow); hold WNS %.1f ps (fast), %.1f ps (slow); %d slew and %d capacitance pins over the limit" \
+      {*}[dict values [::eco_figures]]]
+    set cells_before [::eco_cells $block]
+    set pins_before [::eco_net_pins $block]
+  }
+  lassign [::eco_leaf_range [::eco_leaf_times $leaf_nets]] earliest latest
+  utl::info FLW 978 [format "ECO clock leaves: sinks at %.1f to %.1f ps (SS, midway, extracted)" \
+    [expr {$earliest * 1e12}] [expr {$latest * 1e12}]]
+}
+
 # REPAIR
 # The resizer keeps the extracted parasitics of every net it leaves alone and
 # estimates the nets that it changes from placement. On a routed block
@@ -288,6 +684,89 @@ for {set round 0} {$round < 4} {incr round} {
 }
 utl::info FLW 966 "ECO: [llength [lsort -unique $slew_resized]] drivers sized up for slew on extracted wires, [llength [::eco_slew_pins]] slew pins left"
 
+# HOLD ON EXTRACTED WIRES
+# The flow's hold repair judges estimated wires. On fetch-and-commit of the
+# make signoff run of b498020 it found 173 endpoints under its 10 ps margin
+# where the extraction had one endpoint under zero (-2.5 ps), added 150 delay
+# cells in the full north strip, and three of them drove nets of 504 ps of
+# slew once routed. The ECO reads the hold slack of each endpoint on the
+# extracted wires instead (estimates only for the nets that setup repair
+# changed), and puts one delay cell in front of each endpoint under
+# ECO_HOLD_MARGIN_PS, at the endpoint's pin, so that the cell drives only
+# that pin; an endpoint still under the margin gets a second one in the next
+# round. An endpoint with less than ECO_HOLD_SETUP_ROOM_PS of setup slack at
+# the slow corner gets none.
+proc ::eco_hold_ends {margin} {
+  set ends {}
+  foreach scene {fast slow} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene \
+        -slack_max [sta::time_sta_ui [expr {$margin * 1e-12}]] \
+        -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [$path_end pin]
+      set slack [expr {[$path_end slack] * 1e12}]
+      if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} {
+        dict set ends $pin $slack
+      }
+    }
+  }
+  return $ends
+}
+proc ::eco_setup_slack {pin} {
+  set worst 1e30
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -to $pin \
+      -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [$path_end slack] * 1e12)}]
+  }
+  return $worst
+}
+proc ::eco_hold_repair {} {
+  set margin [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : 5.0}]
+  set room [expr {[info exists ::env(ECO_HOLD_SETUP_ROOM_PS)] ? $::env(ECO_HOLD_SETUP_ROOM_PS) : 40.0}]
+  set vt [expr {[info exists ::env(PRIMARY_VT_TAG)] ? $::env(PRIMARY_VT_TAG) : "L"}]
+  set cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_$vt] 0]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inserted 0
+  set skipped {}
+  for {set round 0} {$round < 3} {incr round} {
+    set ends [::eco_hold_ends $margin]
+    utl::info FLW 972 [format "ECO hold round %d: %d endpoints under %.1f ps on extracted wires" \
+      $round [dict size $ends] $margin]
+    set count 0
+    dict for {pin slack} $ends {
+      if {[lsearch -exact $skipped $pin] >= 0} {
+        continue
+      }
+      set name [get_full_name $pin]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
+        utl::warn FLW 973 [format "ECO: hold endpoint %s (%.1f ps) is not a cell pin, no delay cell" $name $slack]
+        lappend skipped $pin
+        continue
+      }
+      set setup [::eco_setup_slack $pin]
+      if {$setup < $room} {
+        utl::warn FLW 974 [format "ECO: hold endpoint %s (%.1f ps) has %.1f ps of setup slack, under %.1f, no delay cell" \
+          $name $slack $setup $room]
+        lappend skipped $pin
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      incr inserted
+      insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+      incr count
+    }
+    if {!$count} {
+      break
+    }
+  }
+  set left [::eco_hold_ends 0.0]
+  utl::info FLW 975 [format "ECO: %d delay cells for hold on extracted wires, %d endpoints under 0 ps left" \
+    $inserted [dict size $left]]
+}
+
 global_route -start_incremental -allow_congestion
 est::set_parasitics_src placement
 rename design_is_routed eco_design_is_routed
@@ -298,8 +777,8 @@ if {[info exists ::env(ECO_SETUP_SLACK_MARGIN)] && $::env(ECO_SETUP_SLACK_MARGIN
   set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_SLACK_MARGIN)
 }
 
-# Setup repair may take SLVT logic cells and hold repair the kit's delay
-# cells, as after the clock tree.
+# Setup repair may take SLVT logic cells, as after the clock tree; hold is
+# repaired on the extracted wires with the kit's delay cell (above).
 # A level without SETUP_REPAIR_CELLS (the top) repairs with its own cells.
 set repair_vt_cells {}
 set repair_vt_names [expr {[info exists ::env(SETUP_REPAIR_CELLS)] ? $::env(SETUP_REPAIR_CELLS) : {}}]
@@ -315,166 +794,33 @@ repair_timing_helper -setup
 if {[llength $repair_vt_cells]} {
   set_dont_use $repair_vt_cells
 }
-set delay_cells [get_lib_cells */HB*xp67_*]
-unset_dont_use $delay_cells
-repair_timing_helper -hold
-set_dont_use $delay_cells
+::eco_hold_repair
 rename design_is_routed {}
 rename eco_design_is_routed design_is_routed
 set repaired [::eco_figures]
 utl::info FLW 965 [format "ECO repair, estimated: setup WNS %.1f ps, TNS %.1f ps (slow); hold WNS %.1f ps (fast), %.1f ps (slow); %d slew and %d capacitance pins over the limit" \
   {*}[dict values $repaired]]
 
-# CHANGES
-# Pin swaps change nets without changing a cell.
-set cells_after [::eco_cells $block]
-set added {}
-set resized {}
-dict for {name cell} $cells_after {
-  if {![dict exists $cells_before $name]} {
-    lappend added $name
-  } elseif {[lindex $cell 0] ne [lindex [dict get $cells_before $name] 0]} {
-    lappend resized $name
+set passes [list [::eco_route_changes $cells_before $pins_before $eco_stem]]
+if {[info exists clock_pass]} {
+  lappend passes $clock_pass
+}
+set totals [dict create changes 0 added 0 resized 0 reroute 0 violations 0 antenna 0]
+foreach pass $passes {
+  dict for {key value} $pass {
+    dict incr totals $key $value
   }
 }
-set removed {}
-dict for {name cell} $cells_before {
-  if {![dict exists $cells_after $name]} {
-    lappend removed $name
-  }
-}
-set pins_after [::eco_net_pins $block]
-set changed_nets {}
-dict for {name names} $pins_after {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $names} {
-    lappend changed_nets $name
-  }
-}
-if {![llength [concat $added $resized $removed $changed_nets]]} {
-  file copy -force $::env(RESULTS_DIR)/5_2_route_pre_eco.odb $::env(RESULTS_DIR)/5_2_route.odb
-  utl::info FLW 961 [format "ECO: nothing to fix, 5_2_route.odb left as routed (setup WNS %.1f ps, hold WNS %.1f ps, %d slew pins), %d s" \
+if {![dict get $totals changes]} {
+  ::eco_keep_input
+  utl::info FLW 961 [format "ECO: nothing to fix, 5_2_route.odb left as its input (setup WNS %.1f ps, hold WNS %.1f ps, %d slew pins), %d s" \
     [dict get $before setup_wns] [dict get $before hold_wns] [dict get $before slew] [expr {[clock seconds] - $start_time}]]
   exit
 }
-
-# LEGALIZATION
-# Every cell that the repair left alone is locked, so that only new and
-# resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [dict get $cells_before $name] eq [dict get $cells_after $name]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# WIRES OF CHANGED NETS
-# A net is routed again when its pins changed or one of its cells is new,
-# moved or changed size.
-set cells_after [::eco_cells $block]
-set placed {}
-dict for {name cell} $cells_after {
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $cell} {
-    dict set placed $name 1
-  }
-}
-set reroute {}
-foreach name $changed_nets {
-  dict set reroute $name 1
-}
-dict for {name names} $pins_after {
-  foreach pin $names {
-    if {[dict exists $placed [string range $pin 0 [string last / $pin]-1]]} {
-      dict set reroute $name 1
-      break
-    }
-  }
-}
-proc ::eco_unroute {block name} {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-foreach name [dict keys $reroute] {
-  ::eco_unroute $block $name
-}
-utl::info FLW 962 "ECO: [llength $added] cells added, [llength $resized] resized, [llength $removed] removed, [dict size $placed] placed again; [dict size $reroute] nets to route again"
-
-# ROUTING
-global_route -end_incremental -allow_congestion
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt
-
-# The clock nets' double-spacing rules are taken off for the route and put
-# back after it. Read back from the database, the clock wires broke those
-# rules against the rails in 881 places on a block routed clean, and the
-# router spent its passes ripping up the tree.
-set clock_rules {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    lappend clock_rules $net $rule
-    $net setNonDefaultRule NULL
-  }
-}
-
-# The router can stop on a pin without an access point (DRT-1231) of a net
-# that kept its wires. That net loses its wires too, and the route runs again.
-set attempts 0
-while {1} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set blocked {}
-  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend blocked [[$iterm getNet] getName]
-    }
-  }
-  incr attempts
-  if {![llength $blocked] || $attempts > 3} {
-    error "ECO routing failed: $message"
-  }
-  utl::warn FLW 963 "ECO: pins without access on [llength $blocked] nets ([join $blocked {, }]), their wires are routed again"
-  foreach name $blocked {
-    ::eco_unroute $block $name
-    dict set reroute $name 1
-  }
-}
-set violations [drt::detailed_route_num_drvs]
-foreach {net rule} $clock_rules {
-  $net setNonDefaultRule $rule
-}
-set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_2_route_eco_antennas.log]
-if {![design_is_routed]} {
-  error "ECO left unrouted nets"
-}
+set violations [dict get [lindex $passes 0] violations]
 
 # RESULT
-::eco_extract $block $::env(RESULTS_DIR)/5_2_route_eco.spef
+::eco_extract [ord::get_db_block] $::env(RESULTS_DIR)/${eco_stem}.spef
 set after [::eco_figures]
 # An ECO that leaves the block worse on its extracted wires is not taken: more
 # slew pins, a setup or hold miss that grew, or routing violations. On
@@ -499,13 +845,30 @@ foreach {key side} {setup_wns "setup (slow)" hold_wns "hold (fast)" hold_slow "h
 if {$violations > 0} {
   lappend worse "$violations routing violations"
 }
+# A clock pass is taken only for a narrower spread, without its latest sink
+# later by more than ECO_CLOCK_OVER_PS and 2 ps.
+if {$clock_leaves && $leaf_changes} {
+  lassign $leaf_range_before was_early was_late
+  lassign [::eco_leaf_range [::eco_leaf_times $leaf_nets]] now_early now_late
+  if {$now_late - $now_early > $was_late - $was_early - 1e-12} {
+    lappend worse [format "clock sinks spread %.1f to %.1f ps" [expr {($was_late - $was_early) * 1e12}] \
+      [expr {($now_late - $now_early) * 1e12}]]
+  }
+  if {$now_late > $was_late + $over + 2e-12} {
+    lappend worse [format "latest clock sink %.1f to %.1f ps" [expr {$was_late * 1e12}] [expr {$now_late * 1e12}]]
+  }
+}
 if {[llength $worse]} {
-  file copy -force $::env(RESULTS_DIR)/5_2_route_pre_eco.odb $::env(RESULTS_DIR)/5_2_route.odb
-  utl::warn FLW 967 "ECO not taken, it made the block worse: [join $worse {; }]. 5_2_route.odb stays as routed"
+  # The rejected database and its worst slew pins stay for the record.
+  write_db $::env(RESULTS_DIR)/${eco_stem}_rejected.odb
+  report_check_types -max_slew -violators -max_count 20
+  ::eco_keep_input
+  utl::warn FLW 967 "ECO not taken, it made the block worse: [join $worse {; }]. 5_2_route.odb stays as its input $eco_input, the ECO's database is ${eco_stem}_rejected.odb"
 } else {
   write_db $::env(RESULTS_DIR)/5_2_route.odb
 }
 utl::info FLW 964 [format "ECO: setup WNS %.1f to %.1f ps, TNS %.1f to %.1f ps (slow); hold WNS %.1f to %.1f ps (fast), %.1f to %.1f ps (slow); slew pins %d to %d; %d cells added, %d resized; %d nets routed again; %d DRC violations, %d antenna nets; %d s" \
   [dict get $before setup_wns] [dict get $after setup_wns] [dict get $before setup_tns] [dict get $after setup_tns] \
   [dict get $before hold_wns] [dict get $after hold_wns] [dict get $before hold_slow] [dict get $after hold_slow] [dict get $before slew] [dict get $after slew] \
-  [llength $added] [llength $resized] [dict size $reroute] $violations $antenna_nets [expr {[clock seconds] - $start_time}]]
+  [dict get $totals added] [dict get $totals resized] [dict get $totals reroute] $violations [dict get $totals antenna] \
+  [expr {[clock seconds] - $start_time}]]

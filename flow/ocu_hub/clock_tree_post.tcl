@@ -44,6 +44,70 @@ proc ::hub_unpad {pad} {
   odb::dbNet_destroy $net
 }
 
+# TRIM
+# A pad of the tree's buffer moves a measure by about 21 ps at SS, so a
+# balance that stops at the nearer pad count can stay up to half of that from
+# its target: in the make signoff run of b498020 the flops' tree stopped at
+# -10.6 ps and u_fetch's trunk at -8.4 ps. The trim tries a pad that drives a
+# single pad or trunk buffer at each slower buffer size, then one more pad,
+# alone and with such a pad at each size, and keeps whichever brings the
+# measure nearest its target. A pad that drives several loads keeps the
+# tree's buffer. error_command gives the signed distance from the target,
+# add_command adds a pad and returns it, and after_add gives the pad to try
+# at each size once that pad is in ("" for none).
+set ::hub_trim_masters {}
+foreach size {12 10 8 6f 5 4f 4 3 2} {
+  set master [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L]
+  if {$master ne "NULL"} {
+    lappend ::hub_trim_masters $master
+  }
+}
+proc ::hub_trim {pad error_command add_command after_add} {
+  set best [expr {abs([{*}$error_command])}]
+  set choice ""
+  if {$pad ne ""} {
+    set original [$pad getMaster]
+    foreach master $::hub_trim_masters {
+      $pad swapMaster $master
+      set error [expr {abs([{*}$error_command])}]
+      if {$error < $best} {
+        set best $error
+        set choice [list swap $pad $master]
+      }
+    }
+    $pad swapMaster $original
+  }
+  set extra [{*}$add_command]
+  set error [expr {abs([{*}$error_command])}]
+  if {$error < $best} {
+    set best $error
+    set choice [list add "" ""]
+  }
+  set after [{*}$after_add $extra]
+  if {$after ne ""} {
+    set original [$after getMaster]
+    foreach master $::hub_trim_masters {
+      $after swapMaster $master
+      set error [expr {abs([{*}$error_command])}]
+      if {$error < $best} {
+        set best $error
+        set choice [list add $after $master]
+      }
+    }
+    $after swapMaster $original
+  }
+  lassign $choice kind target master
+  if {$kind ne "add"} {
+    ::hub_unpad $extra
+    set extra ""
+  }
+  if {$master ne ""} {
+    $target swapMaster $master
+  }
+  estimate_parasitics -placement
+  return [list $extra [expr {$master eq "" ? ($kind eq "add" ? "one more pad" : "") : "[$target getName] as [$master getName]"}]]
+}
+
 # LEAF BALANCE OF THE FLOPS' TREE
 # The partition clock pins are off the clock net until the trunk is built, so
 # only the top's own flops are balanced here.
@@ -139,6 +203,14 @@ foreach pin [::hub_partition_clock_pins] {
   lappend arrivals [::hub_sink_arrival $pin]
 }
 set latest [tcl::mathfunc::max {*}$arrivals]
+proc ::hub_trunk_error {pin latest} {
+  estimate_parasitics -placement
+  return [expr {$latest - [::hub_sink_arrival $pin]}]
+}
+# The trim's extra pad goes in front of the last one, as in the balance.
+proc ::hub_trunk_pad {inst_name last x y} {
+  return [::hub_pad trunk_${inst_name}_trim [list [$last findITerm A]] $x $y]
+}
 foreach pin [::hub_partition_clock_pins] {
   set inst_name [get_name [$pin instance]]
   set last [dict get $last_buffers $inst_name]
@@ -163,8 +235,14 @@ foreach pin [::hub_partition_clock_pins] {
   if {$pads == $::env(HUB_CLOCK_PADS_MAX)} {
     utl::warn FLW 980 "$inst_name/clk: trunk balance stopped at $pads pad buffers"
   }
-  utl::info FLW 972 [format "%s/clk: %d pad buffers, sinks at %.1f ps against the latest partition's %.1f ps" \
-    $inst_name $pads [expr {$arrival * 1e12}] [expr {$latest * 1e12}]]
+  lassign [::hub_trim [expr {$pads ? $last : ""}] [list ::hub_trunk_error $pin $latest] \
+    [list ::hub_trunk_pad $inst_name $last $x $y] {apply {{extra} {return $extra}}}] extra trim
+  if {$extra ne ""} {
+    incr pads
+  }
+  set arrival [::hub_sink_arrival $pin]
+  utl::info FLW 972 [format "%s/clk: %d pad buffers%s, sinks at %.1f ps against the latest partition's %.1f ps" \
+    $inst_name $pads [expr {$trim eq "" ? "" : ", trimmed with $trim"}] [expr {$arrival * 1e12}] [expr {$latest * 1e12}]]
 }
 
 # FLOPS AGAINST THE PARTITION SINKS
@@ -203,18 +281,27 @@ proc ::hub_tuning_pad {index} {
   return [::hub_pad $name [lsort -unique $loads] [dict get $tuning x] [dict get $tuning y]]
 }
 
+# The flops are set HUB_CLOCK_FLOP_SHIFT_PS after the partition sinks' mean
+# on the placement estimate, by what the estimate and the routed hub differed
+# in the make signoff run of b498020: the partition sinks' mean read 463.5 ps
+# after the tree and 469.3 ps in make flat-timing (+5.8), the flops' mean
+# 454.5 and 447.5 ps (-7.0), so the flops ended 12.8 ps earlier against the
+# partitions than the estimate had them (runs/closure_3.rst).
+proc ::hub_flop_error {} {
+  return [expr {[::hub_offset] - $::env(HUB_CLOCK_FLOP_SHIFT_PS) * 1e-12}]
+}
 # The first pad gives the step. The rest of the count goes in at once and is
 # then corrected a pad at a time.
 set chains {}
 foreach run $runs {
   lappend chains clkbuf_trunk_[lindex $run 0]_1
 }
-set offset [::hub_offset]
+set offset [::hub_flop_error]
 set ::hub_tuning [dict create late [expr {$offset > 0}] chains $chains root $root \
   flop_roots $flop_roots x $root_x y $root_y]
 set pads {}
 lappend pads [::hub_tuning_pad 0]
-set padded [::hub_offset]
+set padded [::hub_flop_error]
 if {abs($padded) >= abs($offset)} {
   ::hub_unpad [lindex $pads end]
   set pads {}
@@ -224,11 +311,11 @@ if {abs($padded) >= abs($offset)} {
   for {set index 0} {$index < $more} {incr index} {
     lappend pads [::hub_tuning_pad [llength $pads]]
   }
-  set offset [::hub_offset]
+  set offset [::hub_flop_error]
   while {[llength $pads] < $::env(HUB_CLOCK_PADS_MAX)} {
     if {($offset > 0) == [dict get $::hub_tuning late]} {
       lappend pads [::hub_tuning_pad [llength $pads]]
-      set padded [::hub_offset]
+      set padded [::hub_flop_error]
       if {abs($padded) >= abs($offset)} {
         ::hub_unpad [lindex $pads end]
         set pads [lrange $pads 0 end-1]
@@ -236,7 +323,7 @@ if {abs($padded) >= abs($offset)} {
       }
     } elseif {[llength $pads] > 1} {
       ::hub_unpad [lindex $pads end]
-      set padded [::hub_offset]
+      set padded [::hub_flop_error]
       if {abs($padded) >= abs($offset)} {
         set pads [lreplace $pads end end [::hub_tuning_pad [llength $pads]]]
         break
@@ -251,8 +338,23 @@ if {abs($padded) >= abs($offset)} {
 if {[llength $pads] == $::env(HUB_CLOCK_PADS_MAX)} {
   utl::warn FLW 981 "flops against the partition sinks: stopped at [llength $pads] pad buffers"
 }
-utl::info FLW 974 [format "%d pad buffers on the %s, flops %.1f ps from the partition sinks' mean" \
-  [llength $pads] [expr {[dict get $::hub_tuning late] ? "trunk" : "flops' tree"}] [expr {[::hub_offset] * 1e12}]]
+# Of the flops' tree's pads the first drives the next one; of the trunk's the
+# newest drives the one before it.
+if {[dict get $::hub_tuning late]} {
+  set single [expr {[llength $pads] > 1 ? [lindex $pads end] : ""}]
+  set after_add [list apply {{had extra} {expr {$had ? $extra : ""}}} [llength $pads]]
+} else {
+  set single [expr {[llength $pads] > 1 ? [lindex $pads 0] : ""}]
+  set after_add [list apply {{first extra} {return $first}} [lindex $pads 0]]
+}
+lassign [::hub_trim $single ::hub_flop_error [list ::hub_tuning_pad [llength $pads]] $after_add] extra trim
+if {$extra ne ""} {
+  lappend pads $extra
+}
+utl::info FLW 974 [format "%d pad buffers on the %s%s, flops %.1f ps from the partition sinks' mean, %.1f ps from the target %.1f ps after it" \
+  [llength $pads] [expr {[dict get $::hub_tuning late] ? "trunk" : "flops' tree"}] \
+  [expr {$trim eq "" ? "" : ", trimmed with $trim"}] [expr {[::hub_offset] * 1e12}] \
+  [expr {[::hub_flop_error] * 1e12}] [expr {$::env(HUB_CLOCK_FLOP_SHIFT_PS)}]]
 
 detailed_placement
 estimate_parasitics -placement

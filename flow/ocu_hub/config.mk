@@ -91,6 +91,10 @@ export CLOCK_BALANCE_PS = 8
 export HUB_TRUNK_SPACING = 45
 export HUB_TRUNK_ROW_BELOW = 4
 export HUB_CLOCK_PADS_MAX = 40
+# The flops' mean is set this much after the partition sinks' mean on the
+# placement estimate: routed, the flops ended 12.8 ps earlier against the
+# partitions than the estimate had them (clock_tree_post.tcl).
+export HUB_CLOCK_FLOP_SHIFT_PS = 12.8
 # The flow's own repair would run before the constraints are read again with
 # the tree built; clock_tree_post.tcl repairs after that instead.
 export SKIP_CTS_REPAIR_TIMING = 1
