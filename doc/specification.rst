@@ -910,11 +910,14 @@ signoff run of ``b498020``: against the partitions, the routed flops arrived
 The routed partition trees spread wider than their 30 ps share (Clock latency
 budget). The sinks on one leaf net arrive within about 1 ps of each other (4.2
 ps at most in fetch-and-commit), so the spread lies between the leaves. The
-ECO stage has a clock pass for this, off by default: a leaf whose earliest
-sink arrives more than a set spread before the partition's latest sink gets
-buffers in front of its leaf buffer, on the extracted wires. In
-fetch-and-commit it narrowed the routed tree by 2.5 ps only, since its early
-leaves lie in the full north strip and a buffer finds no room beside them
+bank's ECO stage runs a clock pass for this on the extracted wires: a leaf
+whose earliest sink arrives more than 24 ps before the bank's latest sink
+gets buffers of about 20 ps in front of its leaf buffer, as many as bring
+that sink up to the floor, and one fewer where its latest sink would pass the
+bank's latest by more than 2 ps. In a trial it took the bank's routed tree
+from 38.5 to 26.7 ps with the latest sink 0.1 ps later. Fetch-and-commit's
+early leaves lie in its full north strip, where a buffer finds no room
+beside them; there the pass narrowed the tree by 2.5 ps only and is not run
 (run record Closure, third pass).
 
 Clock latency budget

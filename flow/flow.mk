@@ -59,16 +59,19 @@ flow_route_inputs = --sections ROUTING "DETAILED ROUTING" --outputs $(call flow_
 flow_eco_inputs = --sections CORNERS PLACEMENT "CLOCK TREE" ROUTING "DETAILED ROUTING" \
   --outputs $(call flow_results,$(1))/5_2_route.odb $(call flow_results,$(1))/5_2_route_pre_eco.odb \
   --inputs $(call flow_settings,$(1)) $(call flow_stamp,$(1),route) $(FLOW_ROOT)/flow/eco.tcl
-# With ECO_CLOCK_SPREAD_PS set (for example 24), the partitions' ECO runs a
-# clock pass after its repair pass: every clock leaf more than that before the
-# latest sink gets buffers of ECO_CLOCK_STEP_PS each in front of it
-# (flow/eco.tcl). It is off by default: on fetch-and-commit it narrowed the
-# routed tree by 2.5 ps only, since the early leaves lie in the full north
-# strip where no buffer finds room beside them (runs/closure_3.rst).
-ECO_CLOCK_SPREAD_PS ?=
+# With a clock spread set (ECO_CLOCK_SPREAD_PS_<level>, or ECO_CLOCK_SPREAD_PS
+# for every partition), the partition's ECO runs a clock pass after its repair
+# pass: every clock leaf more than that before the latest sink gets buffers of
+# ECO_CLOCK_STEP_PS each in front of it (flow/eco.tcl). The bank's trial took
+# its routed tree from 38.5 to 26.7 ps with the latest sink 0.1 ps later.
+# Fetch-and-commit's early leaves lie in its full north strip, where no buffer
+# finds room beside them: there the pass narrowed the tree by 2.5 ps and was
+# not taken (runs/closure_3.rst), so it stays off.
+ECO_CLOCK_SPREAD_PS_ocu_bank ?= 24
 ECO_CLOCK_STEP_PS ?= 20
+eco_clock_spread = $(or $(ECO_CLOCK_SPREAD_PS),$(ECO_CLOCK_SPREAD_PS_$(1)))
 flow_eco_settings = $(if $(ECO_SETUP_SLACK_MARGIN), ECO_SETUP_SLACK_MARGIN=$(ECO_SETUP_SLACK_MARGIN)) \
-  $(if $(ECO_CLOCK_SPREAD_PS), ECO_CLOCK_SPREAD_PS=$(ECO_CLOCK_SPREAD_PS) ECO_CLOCK_STEP_PS=$(ECO_CLOCK_STEP_PS))
+  $(if $(call eco_clock_spread,$(1)), ECO_CLOCK_SPREAD_PS=$(call eco_clock_spread,$(1)) ECO_CLOCK_STEP_PS=$(ECO_CLOCK_STEP_PS))
 flow_finish_inputs = --sections CORNERS FINISHING --outputs $(call flow_out,$(1))/final.odb \
   $(call flow_out,$(1))/final.gds --inputs $(call flow_settings,$(1)) $(call flow_stamp,$(1),eco) \
   $(FLOW_ROOT)/flow/final_report.tcl $(FLOW_ROOT)/flow/stage_report.tcl
@@ -140,23 +143,23 @@ route-$(1): grt-$(1)
 	  $(call flow_write,$(1),route,$(call flow_route_inputs,$(1))); }
 
 # ECO: repair on the extracted routed database, new wires for the changed nets
-# only, and with ECO_CLOCK_SPREAD_PS set the clock pass on the repaired
-# database after it (flow/eco.tcl). The
+# only, and with a clock spread set the clock pass on the repaired database
+# after it (flow/eco.tcl). The
 # routed database is kept as 5_2_route_pre_eco.odb, which a later run of this
 # stage starts from again unless routing has run since.
 eco-$(1): route-$(1)
-	@$(call flow_check,$(1),eco,$(call flow_eco_inputs,$(1)),$(call flow_eco_settings)) || { \
+	@$(call flow_check,$(1),eco,$(call flow_eco_inputs,$(1)),$(call flow_eco_settings,$(1))) || { \
 	  routed=$(call flow_results,$(1))/5_2_route_pre_eco.odb && \
 	  if [ ! -f $$$$routed ] || [ $(call flow_stamp,$(1),route) -nt $$$$routed ]; then \
 	    cp $(call flow_results,$(1))/5_2_route.odb $$$$routed; fi && \
 	  $(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
 	    ECO_SETUP_SLACK_MARGIN=$(ECO_SETUP_SLACK_MARGIN) ECO_CLOCK_SPREAD_PS= && \
-	  $(if $(ECO_CLOCK_SPREAD_PS),cp $(call flow_results,$(1))/5_2_route.odb $(call flow_results,$(1))/5_2_route_eco_repair.odb && \
+	  $(if $(call eco_clock_spread,$(1)),cp $(call flow_results,$(1))/5_2_route.odb $(call flow_results,$(1))/5_2_route_eco_repair.odb && \
 	  $(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco_clock \
 	    ECO_SETUP_SLACK_MARGIN=$(ECO_SETUP_SLACK_MARGIN) ECO_INPUT=5_2_route_eco_repair.odb \
-	    ECO_STEM=5_2_route_eco_clock ECO_CLOCK_SPREAD_PS=$(ECO_CLOCK_SPREAD_PS) \
+	    ECO_STEM=5_2_route_eco_clock ECO_CLOCK_SPREAD_PS=$(call eco_clock_spread,$(1)) \
 	    ECO_CLOCK_STEP_PS=$(ECO_CLOCK_STEP_PS) &&) \
-	  $(call flow_write,$(1),eco,$(call flow_eco_inputs,$(1)),$(call flow_eco_settings)); }
+	  $(call flow_write,$(1),eco,$(call flow_eco_inputs,$(1)),$(call flow_eco_settings,$(1))); }
 
 # FINISHING: filler cells, final database with extracted parasitics, GDS
 finish-$(1): eco-$(1)
