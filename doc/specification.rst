@@ -910,15 +910,16 @@ signoff run of ``b498020``: against the partitions, the routed flops arrived
 The routed partition trees spread wider than their 30 ps share (Clock latency
 budget). The sinks on one leaf net arrive within about 1 ps of each other (4.2
 ps at most in fetch-and-commit), so the spread lies between the leaves. The
-bank's ECO stage runs a clock pass for this on the extracted wires: a leaf
-whose earliest sink arrives more than 24 ps before the bank's latest sink
-gets buffers of about 20 ps in front of its leaf buffer, as many as bring
-that sink up to the floor, and one fewer where its latest sink would pass the
-bank's latest by more than 2 ps. In a trial it took the bank's routed tree
-from 38.5 to 26.7 ps with the latest sink 0.1 ps later. Fetch-and-commit's
-early leaves lie in its full north strip, where a buffer finds no room
-beside them; there the pass narrowed the tree by 2.5 ps only and is not run
-(run record Closure, third pass).
+ECO stage has a clock pass for this, on the extracted wires, which the flow
+leaves off: a leaf whose earliest sink arrives more than a set spread (24 ps
+in the trials) before the partition's latest sink gets buffers of about
+20 ps in front of its leaf buffer, as many as bring that sink up to the
+floor, and one fewer where its latest sink would pass the partition's latest
+by more than 2 ps. On the bank it narrowed the routed tree from 38.5 to
+26.7 ps with the latest sink 0.1 ps later, but its route left 19 violations
+and it was not taken. Fetch-and-commit's early leaves lie in its full north
+strip, where a buffer finds no room beside them, and there the pass narrowed
+the tree by 2.5 ps only (run record Closure, third pass).
 
 Clock latency budget
 ~~~~~~~~~~~~~~~~~~~~

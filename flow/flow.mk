@@ -62,12 +62,11 @@ flow_eco_inputs = --sections CORNERS PLACEMENT "CLOCK TREE" ROUTING "DETAILED RO
 # With a clock spread set (ECO_CLOCK_SPREAD_PS_<level>, or ECO_CLOCK_SPREAD_PS
 # for every partition), the partition's ECO runs a clock pass after its repair
 # pass: every clock leaf more than that before the latest sink gets buffers of
-# ECO_CLOCK_STEP_PS each in front of it (flow/eco.tcl). The bank's trial took
-# its routed tree from 38.5 to 26.7 ps with the latest sink 0.1 ps later.
-# Fetch-and-commit's early leaves lie in its full north strip, where no buffer
-# finds room beside them: there the pass narrowed the tree by 2.5 ps and was
-# not taken (runs/closure_3.rst), so it stays off.
-ECO_CLOCK_SPREAD_PS_ocu_bank ?= 24
+# ECO_CLOCK_STEP_PS each in front of it (flow/eco.tcl). It is off: on the
+# bank of run 4 it narrowed the routed tree from 38.5 to 26.7 ps, but its
+# route left 19 violations, so it was not taken; on fetch-and-commit the
+# early leaves lie in the full north strip, where no buffer finds room beside
+# them (runs/closure_3.rst).
 ECO_CLOCK_STEP_PS ?= 20
 eco_clock_spread = $(or $(ECO_CLOCK_SPREAD_PS),$(ECO_CLOCK_SPREAD_PS_$(1)))
 flow_eco_settings = $(if $(ECO_SETUP_SLACK_MARGIN), ECO_SETUP_SLACK_MARGIN=$(ECO_SETUP_SLACK_MARGIN)) \
