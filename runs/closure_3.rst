@@ -45,8 +45,8 @@ Trials on run 3's routed databases (``make ... run RUN_SCRIPT=eco.tcl``):
      - setup +31.2 ps; hold +5.5 ps (fast), +22.2 ps (slow); 0 slew pins
      - setup +38.3 ps; hold +5.4 ps (fast), +21.9 ps (slow); 0 slew pins
      - one clock pin moved (65.4 to 27.2 um); no endpoint under 5 ps, so no
-       delay cell; 1 buffer and 12 resized from setup repair; 39 nets, 0 DRC,
-       813 s
+       delay cell; 1 buffer and 12 resized (7 up, 5 to SLVT) from setup
+       repair; 39 nets, 0 DRC, 813 s
      - yes
 
 The first bank trial, at 7 threads with the script before its passes were
@@ -138,19 +138,38 @@ unless named:
      - 49 of 110 pads more than 3 um from their leaf buffer, the farthest
        21.0 um, all in the north strip (x 39 to 48 um, y 114 to 134 um)
    * - 3: a pad that legalization puts more than 3 um away is taken out;
-       the clock pass runs on the repair pass's result (7 threads)
+       the clock pass runs as a second run of the script on the repair
+       pass's result (7 threads)
      - 64 leaves padded, 51 kept none
      - sinks 310.2 to 355.2 ps before, 317.0 to 359.5 ps after the clock pass
        (2.5 ps narrower, the latest 4.3 ps later); 47 delay cells for the
-       hold it cost
-   * - bank, the same
+       hold it cost; after the repair route the latest sink stood at 364.0
+       ps, so the pass was not taken (``latest clock sink 355.2 to 364.0
+       ps``); 1,804 s
+   * - bank, in the release attempt (7 threads, on run 4's repaired bank)
      - 96 leaves padded, 4 kept none
-     - see below
+     - sinks 305.8 to 344.3 ps before, 317.7 to 344.4 ps after the clock pass
+       (38.5 to 26.7 ps); 64 delay cells for the hold it cost (-1.2 ps at
+       FF); the repair route stopped once on a pin without an access point
+       (DRT-1231, ``u_waiters.g_side[1].u_free.free_map[17]`` SI) and, routed
+       again, ended at 19 violations (8 metal spacing, 5 shorts, 6 end of
+       line); not taken; setup 38.3 to 26.0 ps; 1,353 s
 
-In fetch-and-commit the early leaves are the gated subtrees in the full
-north strip, where a buffer finds no room beside its leaf, so the pass cannot
-reach them. The clock pass stays in ``flow/eco.tcl`` and runs with
-``make eco-LEVEL ECO_CLOCK_SPREAD_PS=24``; ``make signoff`` leaves it off.
+A query on trial 3's rejected database put 129 leaves under the floor: the 64
+padded ones moved 15 to 20 ps, and every other leaf, padded or not, 6 to 9 ps
+later, with the latest sinks (the ``_10174_`` gated subtree) 8.8 ps later.
+This fits the re-encoding of the clock wires (the section above) in the
+areas that the second route touched; it was not told apart from other
+causes. The early leaves without room are the gated
+subtrees ``_10165_``, ``_10171_``, ``_10172_``, ``_10182_`` and a few
+register leaves, at x 38 to 48 um and y 113 to 134 um, and the
+``_10164_``/``_10178_`` subtrees at the west end of the same strip.
+
+The clock pass stays in ``flow/eco.tcl`` and runs with ``make eco-LEVEL
+ECO_CLOCK_SPREAD_PS=24``; ``make signoff`` leaves it off in both partitions.
+What it would need: room for its buffers in the north strip of
+fetch-and-commit (or a smaller leaf buffer in place of a pad), a route that
+converges around the bank's pads, and the clock wires kept at their rule.
 
 The top's flops and trunk
 -------------------------

@@ -66,12 +66,13 @@ item("slvt share", bool(cells) and share <= SLVT_SHARE_MAX,
      f"{share:.1f}% = {len(slvt)} of {len(cells)} {scope} have an *_SL master (at most {SLVT_SHARE_MAX:.0f}%)")
 
 # HOLD BUFFERS
-# Hold repair names every buffer that it inserts hold<N>; only those are counted.
-hold = [inst for inst in cells if inst.getName().startswith("hold")]
+# Hold repair names every buffer that it inserts hold<N>, and the ECO stage
+# its delay cells eco_hold_<N>; only those are counted.
+hold = [inst for inst in cells if inst.getName().startswith(("hold", "eco_hold_"))]
 hold_area = sum(area_um2(inst) for inst in hold)
 hold_share = 100.0 * hold_area / cell_area if cell_area else 0.0
 item("hold buffer area", bool(cells) and hold_share < HOLD_AREA_MAX,
-     f"{hold_share:.2f}% = {hold_area:.1f} of {cell_area:.1f} um2 of {scope}, from {len(hold)} instances named hold* "
+     f"{hold_share:.2f}% = {hold_area:.1f} of {cell_area:.1f} um2 of {scope}, from {len(hold)} instances named hold* or eco_hold_* "
      f"(under {HOLD_AREA_MAX:.0f}%)")
 
 # CHANNELS AND OUTLINE
