@@ -57,25 +57,35 @@ committed, routing and the antenna check run inside a procedure and the
 extraction after them takes the block from the database, and the bank ran
 through.
 
-The ECO's route re-encodes the clock wires
-------------------------------------------
+The ECO moves fetch-and-commit's clock 12 ps later
+--------------------------------------------------
 
 Every sink of fetch-and-commit arrived 7.4 to 16.2 ps later (median 12.2 ps,
 SS, midway) on the ECO's result than on its input, though the ECO changed
-the wires of five clock nets only. Extracted twice in one session with the
-ECO's own procedure, the routed database gives the same capacitance on every
-net, so the extraction itself is stable. Written out as DEF, the ECO's result
-has 252 nets whose routing text changed, among them every clock net: their
-segments carry ``TAPER`` (the default rule) where the input had none. The ECO
-takes the clock nets' non-default rule (``CTS_NDR_0``: double spacing, the
-default widths) off for its route and puts it back after, and the router
-wrote every net it read back at the rule it then had. The extraction reads
-the tapered wires with 17.4% more capacitance on ``clk``, 22.7% on
-``clknet_0_clk_regs`` and 3.1% on ``clknet_0_clk``. On the bank the shift was
-about 1 ps. The finishing stage extracts the ECO's database, so sign-off and
-the views see the later tree; the top's trunk is padded to the views'
-latency. Keeping the rule on the nets that the ECO does not route, or
-putting their wires back from a copy, was not tried in this pass.
+the wires of five clock nets only (the leaves of the two moved flops and
+their neighbours). Extracted twice in one session with the ECO's own
+procedure, the routed database gives the same capacitance on every net, so
+the extraction is stable. The root nets read more capacitance: ``clk`` 17.4%
+more, ``clknet_0_clk_regs`` 22.7%, ``clknet_0_clk`` 3.1%.
+
+Written out as DEF, the ECO's result has the clock nets' segments marked
+``TAPER`` (the default rule) where its input had none: the ECO takes the
+clock nets' non-default rule (``CTS_NDR_0``: double spacing, the default
+widths) off for its route and puts it back after, and the router wrote the
+nets it read back at the rule they then had. A trial that kept a copy of
+every such wire and put it back after the route where its shapes had not
+changed (all 54) gave the same shift (median 12.3 ps), so the encoding is not
+the cause. The coupling list of ``clk`` in the two extractions is: 3.25 fF
+more in all, 1.78 fF and 0.69 fF of it to ``net5030`` and ``net5029``, which
+were not its neighbours before. Those are nets of ``rebuffer5048`` and
+``rebuffer5047``, buffers that the ECO's setup repair added, routed beside
+the clock root at the default spacing, which the clock nets' rule would have
+doubled. The bank moved about 1 ps. The finishing stage extracts the ECO's
+database, so sign-off and the views see the later tree, and the top's trunk
+is padded to the views' latency; the non-uniform part (7.4 to 16.2 ps) widens
+fetch-and-commit's tree. Keeping new wires off the clock nets during the ECO
+route (the rule kept on, or the clock wires blocked) was not tried in this
+pass.
 
 The partition trees
 -------------------
@@ -158,9 +168,8 @@ unless named:
 A query on trial 3's rejected database put 129 leaves under the floor: the 64
 padded ones moved 15 to 20 ps, and every other leaf, padded or not, 6 to 9 ps
 later, with the latest sinks (the ``_10174_`` gated subtree) 8.8 ps later.
-This fits the re-encoding of the clock wires (the section above) in the
-areas that the second route touched; it was not told apart from other
-causes. The early leaves without room are the gated
+This fits new wires beside the clock nets (the section above) in the areas
+that the second route touched; it was not told apart from other causes. The early leaves without room are the gated
 subtrees ``_10165_``, ``_10171_``, ``_10172_``, ``_10182_`` and a few
 register leaves, at x 38 to 48 um and y 113 to 134 um, and the
 ``_10164_``/``_10178_`` subtrees at the west end of the same strip.
@@ -169,7 +178,7 @@ The clock pass stays in ``flow/eco.tcl`` and runs with ``make eco-LEVEL
 ECO_CLOCK_SPREAD_PS=24``; ``make signoff`` leaves it off in both partitions.
 What it would need: room for its buffers in the north strip of
 fetch-and-commit (or a smaller leaf buffer in place of a pad), a route that
-converges around the bank's pads, and the clock wires kept at their rule.
+converges around the bank's pads, and new wires kept off the clock nets.
 
 The top's flops and trunk
 -------------------------
@@ -204,3 +213,166 @@ placed top (4 threads):
    * - hold buffers inserted after the tree
      - 2,196
      - 2,170 (8.90% of the cell area)
+
+Runs 4 and 5
+------------
+
+* Run 4: ``make signoff`` of ``f4f5b3f`` in the clean checkout. Both
+  partitions' ECOs ran and finished (bank 617 s, fetch-and-commit 889 s), and
+  both were signed: the bank ``SIGNOFF PASS``, 28 passed; fetch-and-commit
+  failed only on its four pending rows, whose misses were gone (``nothing
+  fails under the pending row ... remove the row``): setup +45.3 ps, hold
+  +2.5 ps at FF, no slew pin, clock slew 31.1 ps at TT. The run was stopped
+  in the top's tree stage, once the bank's clock pass was to be tried.
+* The bank's clock pass, in a second checkout of ``d222cb4`` mounted at the
+  release checkout's path in a private mount namespace with its own build
+  folder (table above): not taken, 19 routing violations.
+* Run 5: ``make signoff`` of ``594b876`` in the clean checkout, with
+  ``ea230f7`` pulled in before the top's own checks ran (it changes
+  ``scripts/check_targets.py`` only); the pending rows of fetch-and-commit and
+  the top's levels row gone, and the clock pass off. The partitions' stages
+  were up to date from run 4 (the same inputs and settings), so only the
+  partitions' sign-off ran for them. The top's floorplan and placement had
+  been built in run 4 on the views of the new partitions, so run 5 built the
+  top from its tree stage on.
+
+Run 5: the result
+-----------------
+
+``scripts/signoff_summary.py``: 14 of 15 steps passed; flat timing fails on
+the clock budget only. Detailed routing was not run again in this pass for
+the partitions (their routing is run 3's, with the times of
+``runs/closure_2.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup SS
+     - hold FF
+     - DRC, LVS
+     - IR drop
+     - slew pins
+     - hold buffers
+     - SLVT
+     - detailed route
+   * - ``ocu_bank``
+     - ``SIGNOFF PASS``, 28 passed
+     - +38.3 ps, TNS 0
+     - +5.4 ps
+     - 0, pass
+     - 0.33%
+     - 0 (worst 0.2398 ns)
+     - 7.16%
+     - 10.8%
+     - 1 h 04 min, 7 passes (run 1 of ``runs/closure_2.rst``)
+   * - ``ocu_fetch``
+     - ``SIGNOFF PASS``, 28 passed
+     - +45.3 ps, TNS 0
+     - +2.5 ps
+     - 0, pass
+     - 0.95%
+     - 0 (worst 0.3171 ns); clock pins at most 31.1 ps at TT
+     - 8.67% (25 ECO delay cells among them)
+     - 10.5%
+     - 1 h 55 min, 22 passes (run 2 of ``runs/closure_2.rst``)
+   * - ``ocu_hub``
+     - ``SIGNOFF PASS``, 29 passed (levels: both partitions PASS)
+     - +96.8 ps, TNS 0
+     - +8.2 ps
+     - 0, pass
+     - 1.02%
+     - 0 (worst 0.3098 ns); clock pins at most 26.2 ps at TT
+     - 8.65%
+     - 0%
+     - 17 min at 13 threads
+
+The ECOs in the run: the bank as in the trial above (setup +31.2 to +38.3
+ps, no delay cell); fetch-and-commit as in its trial (hold -2.5 to +2.5 ps,
+slew pins 12 to 0, 25 delay cells, two clock pins moved); the top moved seven
+register clock pins 30 to 82 um nearer a leaf of their tree, sized up two
+drivers and added three cells (hold -11.4 to +8.0 ps at FF, slew pins 2 to
+0), 20 nets, 335 s.
+
+The top's tree stage: flops +8.7 ps from the partition sinks' mean (target
++12.8 ps, with the first of eight pads as ``BUFx4``); trunks within 0.9 ps
+of the latest partition, ``u_bank3`` 5.2 ps early with no pad.
+
+Flat timing (``make flat-timing`` in the run), against run 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - budget
+     - run 3
+     - run 5
+   * - setup, func SS and shift SS
+     - at least 0
+     - +18.0 ps, +876.9 ps
+     - +38.4 ps, +886.2 ps
+   * - hold, func FF and shift FF
+     - at least 0
+     - -0.6 ps (one endpoint)
+     - +5.4 ps, +5.4 ps
+   * - insertion, latest sink with the late derate
+     - at most 595 ps
+     - 525.9 ps
+     - 534.4 ps
+   * - skew across the hierarchy
+     - at most 100 ps
+     - 120.0 ps (``u_bank0`` late, the top's ``u_regs/write_q`` early)
+     - 113.8 ps: 534.4 ps late at ``u_bank3``'s ``entry_gn[28][19]`` less
+       415.0 ps early at ``u_fetch``'s ``beat_data[99]`` less 5.6 ps shared
+   * - every sink within M plus or minus 22.5 ps
+     - 
+     - 430.1 to 490.6 ps, M 469.3
+     - 443.7 to 498.7 ps, M 475.7 (budget 453.2 to 498.2)
+   * - spread of each partition copy's tree
+     - at most 30 ps
+     - 33.6 ps (banks), 49.8 ps (fetch-and-commit)
+     - 33.6 to 33.7 ps (banks), 52.1 ps (fetch-and-commit)
+   * - mean of each partition copy
+     - within 10 ps of M
+     - fetch-and-commit -13.1 ps
+     - banks -2.4 to +4.8 ps, fetch-and-commit -8.8 ps
+   * - mean of the top's flops
+     - within 10 ps of M
+     - -21.8 ps
+     - -5.4 ps (452.0 to 494.4 ps)
+   * - hold buffers at each level
+     - under 10%
+     - 7.27%, 8.61%, 9.20%
+     - 7.16%, 8.60%, 8.65% (flat timing counts ``hold*`` names only;
+       with the ECO's delay cells fetch-and-commit has 8.67%)
+
+Standard cells as ``scripts/check_targets.py`` counts them: 4 x 26,972 +
+15,075 + 16,797 = 139,760 (planned about 122,000).
+
+The top's flops and the partition means now meet their shares. The skew is
+set by the partition trees: the banks' own trees spread 33.6 ps and
+fetch-and-commit's 52.1 ps (its ECO added 7.4 to 16.2 ps to its sinks
+unevenly, above). With the derates a sink's late arrival is about 1.072 and
+its early one about 0.935 times its midway arrival here (534.4 against
+498.7 ps, 415.0 against 443.7 ps), so with the latest midway arrival at
+498.7 ps the earliest would have to be at 458.6 ps or later: a window of
+about 40 ps. Three attempts on the trees have missed it: the tree
+stage's leaf balance (``runs/partition_clock_trees.rst``), the trunk pads
+and the ECO's clock moves (``runs/closure_2.rst``), and the ECO's clock pass
+here. What limits it: the early leaves of fetch-and-commit in its full north
+strip, and the ECO's route, which without the clock rule lets new wires run
+beside the clock nets.
+
+What is open
+------------
+
+* Flat clock budget: skew 113.8 ps (100), sink window 443.7 to 498.7 ps
+  (453.2 to 498.2), partition spreads 33.6 ps and 52.1 ps (30).
+* The ECO's route takes the clock rule off, and the repair's new wires then
+  slow fetch-and-commit's tree by 7.4 to 16.2 ps.
+* The clock pass leaves 19 routing violations on the bank and cannot place
+  its buffers in fetch-and-commit's north strip.
+* Flat timing's hold-buffer count leaves out the ECO's ``eco_hold_*`` cells
+  (``scripts/check_targets.py`` counts them).
+* The first bank trial's ``wrong # args`` stop was not explained.

@@ -1,46 +1,46 @@
 name,figure,value
 ocu_bank,bench_hit_checks_per_100_cycles,400
 ocu_bank,bench_hit_latency_cycles,7
-ocu_bank,cell_area_um2,3970.99
+ocu_bank,cell_area_um2,3966.1
 ocu_bank,core_area_um2,9693.69
 ocu_bank,die_area_um2,10167.8
 ocu_bank,excepted_endpoints,8856
 ocu_bank,exceptions,3
-ocu_bank,hold_slack_ns,0.008674
+ocu_bank,hold_slack_ns,0.005367
 ocu_bank,multicycles,17
 ocu_bank,period_ns,1.111
-ocu_bank,power_mw,23.2177
-ocu_bank,setup_slack_ns,0.038321
+ocu_bank,power_mw,23.2171
+ocu_bank,setup_slack_ns,0.038317
 ocu_bank,synth_cells,22927
 ocu_bank,timed_endpoints,22596
-ocu_bank,wire_length_um,173368
+ocu_bank,wire_length_um,173214
 ocu_fetch,bench_hit_checks_per_100_cycles,400
 ocu_fetch,bench_hit_latency_cycles,7
-ocu_fetch,cell_area_um2,2049.54
+ocu_fetch,cell_area_um2,2051.87
 ocu_fetch,core_area_um2,6616.99
 ocu_fetch,die_area_um2,7030.54
 ocu_fetch,excepted_endpoints,4858
 ocu_fetch,exceptions,3
-ocu_fetch,hold_slack_ns,-0.00248
+ocu_fetch,hold_slack_ns,0.002463
 ocu_fetch,multicycles,17
 ocu_fetch,period_ns,1.111
-ocu_fetch,power_mw,18.4998
-ocu_fetch,setup_slack_ns,0.015006
+ocu_fetch,power_mw,18.4915
+ocu_fetch,setup_slack_ns,0.045304
 ocu_fetch,synth_cells,11307
 ocu_fetch,timed_endpoints,14675
-ocu_fetch,wire_length_um,166059
+ocu_fetch,wire_length_um,166202
 ocu_hub,bench_hit_checks_per_100_cycles,400
 ocu_hub,bench_hit_latency_cycles,7
-ocu_hub,cell_area_um2,2492.2
+ocu_hub,cell_area_um2,2468.53
 ocu_hub,core_area_um2,72486.2
 ocu_hub,die_area_um2,73737.2
 ocu_hub,excepted_endpoints,328
 ocu_hub,exceptions,11
-ocu_hub,hold_slack_ns,0.009176
+ocu_hub,hold_slack_ns,0.008214
 ocu_hub,max_delays_ns,1.111
 ocu_hub,period_ns,1.111
-ocu_hub,power_mw,117.758
-ocu_hub,setup_slack_ns,0.098631
+ocu_hub,power_mw,117.657
+ocu_hub,setup_slack_ns,0.096763
 ocu_hub,synth_cells,12714
 ocu_hub,timed_endpoints,16464
-ocu_hub,wire_length_um,262801
+ocu_hub,wire_length_um,262687
