@@ -562,3 +562,74 @@ that decided something have a record beside this table.
      - not applicable
      - not applicable
      - closure_2
+   * - ECO trial, hold on extracted wires (run 3's routing, 7 threads)
+     - ``ocu_fetch``
+     - ECO, taken
+     - +45.3
+     - 0
+     - +2.5 (FF)
+     - not applicable
+     - 0
+     - not measured
+     - closure_3
+   * - ECO trial, clock pass 3 (7 threads)
+     - ``ocu_fetch``
+     - ECO clock pass, not taken (latest sink 4.3 ps and then 8.8 ps later)
+     - +34.0
+     - 0
+     - +3.1 (FF)
+     - not applicable
+     - 0
+     - not measured
+     - closure_3
+   * - clock pass, release attempt (``d222cb4``)
+     - ``ocu_bank``
+     - ECO clock pass, not taken (19 routing violations)
+     - +26.0
+     - 0
+     - +5.3 (FF)
+     - not applicable
+     - 19
+     - not measured
+     - closure_3
+   * - tree stage trial, trim and flop shift (run 3's placement)
+     - ``ocu_hub``
+     - tree, repaired
+     - +71.3
+     - 0
+     - +9.4 (FF)
+     - not applicable
+     - not applicable
+     - 2,483
+     - closure_3
+   * - make signoff, run 4 (``f4f5b3f``)
+     - ``ocu_bank``, ``ocu_fetch``
+     - GDS and sign-off (bank PASS, fetch-and-commit open on stale pending
+       rows); stopped in the top's tree stage
+     - +38.3, +45.3 (sign-off)
+     - 0
+     - +5.4, +2.5 (sign-off, FF)
+     - 0
+     - 0
+     - 3,966, 2,052
+     - closure_3
+   * - make signoff, run 5 (``594b876``)
+     - ``ocu_hub``
+     - GDS, ECO taken, ``SIGNOFF PASS`` at all three levels
+     - +96.8 (sign-off)
+     - 0
+     - +8.2 (sign-off, FF)
+     - 0
+     - 0
+     - 2,469
+     - closure_3
+   * - flat timing, run 5
+     - all, flat
+     - ``sta``, extracted
+     - +38.4
+     - 0
+     - +5.4 (FF)
+     - not applicable
+     - not applicable
+     - not applicable
+     - closure_3
