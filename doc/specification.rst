@@ -979,25 +979,26 @@ judges every row of the table below.
 
    * - rule
      - budget
-     - release run (``make flat-timing``)
+     - run 5 of run record Closure, third pass (``make flat-timing``)
    * - every sink, partition or top flop
      - within M plus or minus 22.5 ps
-     - 434.7 to 493.8 ps, M 471.6 ps (a miss)
+     - 443.7 to 498.7 ps, M 475.7 ps (a miss)
    * - spread of each partition copy's own tree
      - at most 30 ps
-     - 34.0 ps in each bank copy, 48.2 ps in fetch-and-commit (misses)
+     - 33.6 to 33.7 ps in each bank copy, 52.1 ps in fetch-and-commit
+       (misses)
    * - mean of each partition copy's sinks
      - within 10 ps of M
-     - banks -0.4 to +4.0 ps, fetch-and-commit -18.9 ps (a miss)
+     - banks -2.4 to +4.8 ps, fetch-and-commit -8.8 ps
    * - mean of the top's flops
      - within 10 ps of M
-     - -3.7 ps
+     - -5.4 ps
    * - latest sink with the 5% late derate
      - at most 595 ps
-     - 529.1 ps
+     - 534.4 ps
    * - skew across the hierarchy, derated
      - at most 100 ps
-     - 118.1 ps (a miss)
+     - 113.8 ps (a miss)
 
 Budgets and sizes
 -----------------
