@@ -673,3 +673,23 @@ that decided something have a record beside this table.
      - not reached
      - not reached
      - closure_4
+   * - clock gates on enable nets of 16 flops or more (4 in the flow)
+     - ``ocu_bank``
+     - ``4_cts``
+     - +52.2
+     - 0
+     - +9.8 (FF)
+     - not run
+     - not run
+     - 3,900.2
+     - closure_5
+   * - latest sink groups lifted a level before the leaf balance
+     - ``ocu_bank``
+     - ``4_cts``
+     - +50.4
+     - 0
+     - +7.5 (FF)
+     - not run
+     - not run
+     - 3,959.2
+     - closure_5
