@@ -640,7 +640,16 @@ Clocks, resets and test
 
 ``clk`` drives all hub logic, and ``pclk`` (100 MHz, asynchronous) drives only the
 APB slave. Clock gates are inferred in synthesis as ``ICGx1_ASAP7_75t_R`` with
-their test enable on ``scan_en``. The APB slave and the register file are joined
+their test enable on ``scan_en``. The rule for which registers are gated:
+every enable net that drives 4 or more registers gets a gate
+(``CLOCK_GATE_MIN_FLOPS``), and a register on a smaller enable net keeps its
+enable as a multiplexer on D. In the bank this gives 165 gates over 3,400 of
+its 4,267 clock sinks and in fetch-and-commit 24 gates over 1,330. At 16
+registers the bank would keep 53 gates over 2,491 sinks: in a tree-stage
+trial that took 21 ps off its mean insertion and 700 hold buffers, for 104
+um\ :sup:`2` more in synthesis and about 6 mW more a bank in a vectorless
+estimate at TT (run record Closure, fifth pass), so the rule stays at 4. The
+APB slave and the register file are joined
 by a four-phase request and acknowledge with held address and data, through
 two-flop synchronisers (``ocu_sync``).
 

@@ -693,3 +693,14 @@ that decided something have a record beside this table.
      - not run
      - 3,959.2
      - closure_5
+   * - make signoff of ``856089b`` (run 6)
+     - all
+     - bank signed off; fetch-and-commit routed, its ECO running when the
+       pass ended; top not started
+     - bank +38.6 (sign-off)
+     - 0
+     - bank +5.5 (FF, sign-off)
+     - 0
+     - bank 0, fetch-and-commit 0 after routing
+     - bank 3,966.1
+     - closure_5

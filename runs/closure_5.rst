@@ -127,3 +127,49 @@ buffers against 341. After repair: 330.5 to 364.7 ps (mean 345.5, spread
 siblings would have to move together, which loads the level above with
 them, so this is a change for the tree builder's own structure and is not
 taken.
+
+The release run (run 6)
+-----------------------
+
+``make signoff`` of ``856089b`` started at 21:38 on a clean checkout with an
+empty ``build/``, at the pinned thread counts (bank and fetch-and-commit 7,
+top 13). The two trials above ran beside it at one and two threads while the
+partitions were in detailed routing, which used 2 to 7 of the machine's 15
+cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``ocu_bank``
+     - ``ocu_fetch``
+   * - synthesis to global route
+     - 21:38 to 22:11
+     - 21:38 to 21:54
+   * - tree stage, sinks at SS (estimated)
+     - 330.5 to 361.5 ps, mean 347.5, as in run 5
+     - (not read)
+   * - detailed route
+     - 2 h 19 min, to 0 violations (57 min in the run of ``433c2f8``)
+     - 3 h 55 min, 22 passes, to 0 violations (1 h 39 min in the run of
+       ``433c2f8``)
+   * - ECO
+     - taken in 15.6 min: setup +31.2 to +38.6 ps, hold +5.5 ps (FF) and
+       +22.2 to +22.1 ps (SS), one far clock pin moved to a nearer leaf, 1
+       cell added and 12 resized, 39 nets routed again beside 2,000
+       blockages on 340 clock nets; clock sinks moved -4.1 to +2.6 ps
+       (median 0.0), spread 38.7 ps before and after; 0 DRC violations
+     - started 01:50
+   * - ``signoff run`` (``--record``)
+     - ``SIGNOFF PASS``, 28 passed: setup +38.6 ps, hold +5.5 ps, 173,218 um
+       of wire, 23.2 mW
+     - (not reached in this pass)
+
+The bank's tree stage repeated run 5 to the last digit, so its routing input
+was the same, and its detailed routing took 2.4 times as long at the same
+thread count: this machine routes at well under half the speed of the one
+that ran ``433c2f8``. At that rate fetch-and-commit's ECO (three routes) and
+the whole top level do not fit in what is left of the pass, so release 1.1
+is still not cut. The run was left going in its own checkout; ``make
+signoff`` there picks up from the last finished stage, since every stage
+reruns only when the content of its inputs changes.
