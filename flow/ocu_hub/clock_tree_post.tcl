@@ -6,6 +6,9 @@ set_propagated_clock [all_clocks]
 
 proc ::hub_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
+  if {$net eq "NULL"} {
+    error "clock tree: a net named $name is already in the block"
+  }
   $net setSigType CLOCK
   return $net
 }
@@ -14,6 +17,9 @@ proc ::hub_buffer {name x y {master ""}} {
     set master $::hub_tree_buffer
   }
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  if {$inst eq "NULL"} {
+    error "clock tree: an instance named $name is already in the block"
+  }
   $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
   return $inst
@@ -275,11 +281,20 @@ proc ::hub_tuning_pad {index} {
       }
       lappend loads $input
     }
-    set name hub_trunk_pad$index
+    set stem hub_trunk_pad
   } else {
     set loads [dict get $tuning flop_roots]
-    set name hub_flops_pad$index
+    set stem hub_flops_pad
   }
+  # A pad taken out and put back in the balance below gets the count's index
+  # while an older pad may hold it: in the make signoff run of 856089b the
+  # trim's pad then found its name taken and the tree stage stopped. The pad
+  # takes the next free index.
+  set block [ord::get_db_block]
+  while {[$block findInst clkbuf_$stem$index] ne "NULL" || [$block findNet clknet_$stem$index] ne "NULL"} {
+    incr index
+  }
+  set name $stem$index
   return [::hub_pad $name [lsort -unique $loads] [dict get $tuning x] [dict get $tuning y]]
 }
 
