@@ -9,12 +9,13 @@ from openroad import Design, Tech
 # PARTS BY NAME PREFIX
 # Tried in this order on the last hierarchy level of every name that the
 # synthesized netlist does not hold. Timing-driven global placement keeps the
-# buffers of its own repair_design passes as place*.
+# buffers of its own repair_design passes as place*, and the ECO names its
+# slew buffers on routed nets eco_slew_N.
 PARTS = [
     ("scan", ("scan_en_buffer", "scan_in_buffer_", "scan_out_buffer_")),
     ("clock tree", ("clkbuf_", "clkbal_", "clkload", "delaybuf_", "eco_clkpad_")),
     ("hold buffers", ("hold", "eco_hold_")),
-    ("other repair", ("input", "output", "place", "load_slew", "wire", "rebuffer", "split")),
+    ("other repair", ("input", "output", "place", "load_slew", "wire", "rebuffer", "split", "eco_slew_")),
 ]
 
 parser = argparse.ArgumentParser()
