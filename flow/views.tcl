@@ -88,10 +88,38 @@ close $stream
 dict for {name value} $tied {
   set text [string map [list "pin(\"$name\") \{" "pin(\"$name\") \{\n      function : \"$value\";"] $text]
 }
+# SLEW LIMIT AT THE INPUTS
+# write_timing_model gives the pins no max_transition, so the top's repair
+# and sign-off judged no slew at a partition's inputs. In the make signoff run
+# of 856089b the top's register nets to every partition (table_limit,
+# enable, rst_n) reached the banks' pins at up to 568 ps at SS; the ECO's
+# slew round, which sets the limit on the whole design, then counted them and
+# was not taken. Each input takes the limit of the cells behind it, the
+# strictest default_max_transition of the corner's cell libraries.
+set input_limit ""
+foreach lib $::env($cell_libs) {
+  set stream [open $lib rb]
+  set data [read $stream]
+  close $stream
+  if {[string match *.gz $lib]} {
+    set data [zlib gunzip $data]
+  }
+  if {![regexp {default_max_transition\s*:\s*([0-9.]+)} $data -> value]} {
+    error "views: $lib gives no default_max_transition"
+  }
+  if {![regexp {time_unit\s*:\s*"1ps"} $data]} {
+    error "views: $lib does not count time in ps"
+  }
+  set input_limit [expr {$input_limit eq "" ? $value : min($input_limit, $value)}]
+}
+if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+  error "views: $lib_file does not count time in ps"
+}
+set limited [regsub -all {direction : input;} $text "direction : input;\n      max_transition : $input_limit;" text]
 set stream [open $lib_file w]
 puts -nonewline $stream $text
 close $stream
-utl::info FLW 921 "$design: [dict size $tied] tied outputs marked in the $corner view"
+utl::info FLW 921 "$design: [dict size $tied] tied outputs marked in the $corner view, $limited inputs limited to $input_limit ps of slew"
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT)/$design.lef
 }
