@@ -636,6 +636,39 @@ foreach leaf $leaves {
   }
 }
 
+proc ::eco_dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+# Weaker sizes of a master's own kind, strongest first, for the clock pass.
+proc ::eco_weaker {master} {
+  if {![regexp {^(.*x)([0-9]+(?:p[0-9]+)?)(f?)(_ASAP7_\w+)$} [$master getName] -> base drive fast suffix]} {
+    return {}
+  }
+  set current [string map {p .} $drive]
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {![regexp "^[string map {. \\.} $base](\[0-9\]+(?:p\[0-9\]+)?)f?$suffix\$" [$other getName] -> other_drive]} {
+        continue
+      }
+      set value [string map {p .} $other_drive]
+      if {$value < $current && ![::eco_dont_use [$other getName]]
+          && [$other getWidth] <= [$master getWidth]} {
+        lappend found [list $value $other]
+      }
+    }
+  }
+  set masters {}
+  foreach pair [lsort -real -decreasing -index 0 $found] {
+    lappend masters [lindex $pair 1]
+  }
+  return $masters
+}
 # CLOCK LEAVES ON EXTRACTED WIRES
 # The routed trees spread wider than the tree stage had them: in the make
 # signoff run of b498020 fetch-and-commit's sinks arrived over 49.8 ps and
@@ -774,71 +807,135 @@ if {[info exists ::env(ECO_CLOCK_SPREAD_PS)] && $::env(ECO_CLOCK_SPREAD_PS) ne "
   set changed 0
   set total 0
   set pad_leaves {}
-  dict for {net range} $times {
-    lassign $range low high
-    if {$low >= $floor} {
-      continue
-    }
-    # As many buffers as take the earliest sink to the floor, fewer where the
-    # latest would pass the level's latest by more than ECO_CLOCK_OVER_PS.
-    set wanted [expr {int(ceil(($floor - $low) / $step - 0.05))}]
-    while {$wanted > 0 && $high + $wanted * $step > $latest + $over} {
-      incr wanted -1
-    }
-    if {$wanted} {
-      dict set pad_leaves [::eco_leaf_driver $net] $wanted
-    }
+  # LEAF DRIVERS SIZED DOWN
+  # With ECO_CLOCK_LEAF_MODE=size an early leaf is slowed in place instead:
+  # its driver takes the weaker size of its own kind that brings the leaf's
+  # earliest sink nearest the floor, without its latest passing the level's
+  # latest by more than ECO_CLOCK_OVER_PS and without any of its sinks'
+  # clock slew at SS passing ECO_CLOCK_SLEW_PS (by default the worst clock
+  # slew of the tree before the pass). A weaker cell is no wider, so it needs
+  # no room: the pads found none in fetch-and-commit's full north strip.
+  set leaf_mode [expr {[info exists ::env(ECO_CLOCK_LEAF_MODE)] ? $::env(ECO_CLOCK_LEAF_MODE) : "pad"}]
+  if {$leaf_mode ni {pad size}} {
+    error "ECO: ECO_CLOCK_LEAF_MODE is '$leaf_mode', not pad or size"
   }
-  # PADS IN PLACE
-  # A pad far from its leaf buffer drives a long wire: in fetch-and-commit's
-  # full north strip, legalization put 49 of 110 pads more than 3 um from
-  # their leaf and one 21 um, and that leaf's sinks went 40 ps later. The
-  # pads are legalized among the locked cells, and a leaf whose pad moved
-  # more than ECO_CLOCK_PAD_UM keeps no pad.
-  set pad_limit [expr {([info exists ::env(ECO_CLOCK_PAD_UM)] ? $::env(ECO_CLOCK_PAD_UM) : 3.0) * $dbu}]
-  set wanted_locations {}
-  dict for {leaf count} $pad_leaves {
-    ::eco_set_pads $leaf $count
-    dict set wanted_locations $leaf [$leaf getLocation]
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_clkpad_* [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set_placement_padding -global \
-    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  set moved_away 0
-  dict for {leaf count} $pad_leaves {
-    lassign [dict get $wanted_locations $leaf] x y
-    set far 0
-    set net [[$leaf findITerm A] getNet]
-    while {[set driver [::eco_leaf_driver $net]] ne "" && [string match eco_clkpad_* [$driver getName]]} {
-      lassign [$driver getLocation] pad_x pad_y
-      if {abs($pad_x - $x) + abs($pad_y - $y) > $pad_limit} {
-        set far 1
+  proc ::eco_leaf_slew {net} {
+    set worst 0.0
+    foreach iterm [::eco_leaf_sinks $net] {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
       }
-      set net [[$driver findITerm A] getNet]
     }
-    if {$far} {
-      ::eco_set_pads $leaf 0
-      dict unset pad_leaves $leaf
-      incr moved_away
-    } else {
-      incr changed
-      incr total $count
+    return $worst
+  }
+  if {$leaf_mode eq "size"} {
+    set slew_ceiling 0.0
+    foreach net $leaf_nets {
+      set slew_ceiling [expr {max($slew_ceiling, [::eco_leaf_slew $net])}]
     }
+    if {[info exists ::env(ECO_CLOCK_SLEW_PS)] && $::env(ECO_CLOCK_SLEW_PS) ne ""} {
+      set slew_ceiling $::env(ECO_CLOCK_SLEW_PS)
+    }
+    dict for {net range} $times {
+      lassign $range low high
+      if {$low >= $floor} {
+        continue
+      }
+      set driver [::eco_leaf_driver $net]
+      set original [$driver getMaster]
+      set best $original
+      set best_gap [expr {$floor - $low}]
+      set best_low $low
+      foreach weaker [::eco_weaker $original] {
+        $driver swapMaster $weaker
+        set new [dict get [::eco_leaf_times [list $net]] $net]
+        lassign $new new_low new_high
+        if {$new_high > $latest + $over || [::eco_leaf_slew $net] > $slew_ceiling} {
+          continue
+        }
+        if {abs($floor - $new_low) < $best_gap} {
+          set best $weaker
+          set best_gap [expr {abs($floor - $new_low)}]
+          set best_low $new_low
+        }
+      }
+      $driver swapMaster $best
+      if {$best ne $original} {
+        incr changed
+        utl::info FLW 981 [format "ECO clock leaves: %s %s to %s, earliest sink %.1f to %.1f ps" \
+          [$driver getName] [$original getName] [$best getName] [expr {$low * 1e12}] [expr {$best_low * 1e12}]]
+      }
+    }
+    utl::info FLW 982 [format "ECO clock leaves: %d leaf drivers sized down, clock slew at SS kept under %.1f ps" \
+      $changed $slew_ceiling]
+  } else {
+    dict for {net range} $times {
+      lassign $range low high
+      if {$low >= $floor} {
+        continue
+      }
+      # As many buffers as take the earliest sink to the floor, fewer where the
+      # latest would pass the level's latest by more than ECO_CLOCK_OVER_PS.
+      set wanted [expr {int(ceil(($floor - $low) / $step - 0.05))}]
+      while {$wanted > 0 && $high + $wanted * $step > $latest + $over} {
+        incr wanted -1
+      }
+      if {$wanted} {
+        dict set pad_leaves [::eco_leaf_driver $net] $wanted
+      }
+    }
+    # PADS IN PLACE
+    # A pad far from its leaf buffer drives a long wire: in fetch-and-commit's
+    # full north strip, legalization put 49 of 110 pads more than 3 um from
+    # their leaf and one 21 um, and that leaf's sinks went 40 ps later. The
+    # pads are legalized among the locked cells, and a leaf whose pad moved
+    # more than ECO_CLOCK_PAD_UM keeps no pad.
+    set pad_limit [expr {([info exists ::env(ECO_CLOCK_PAD_UM)] ? $::env(ECO_CLOCK_PAD_UM) : 3.0) * $dbu}]
+    set wanted_locations {}
+    dict for {leaf count} $pad_leaves {
+      ::eco_set_pads $leaf $count
+      dict set wanted_locations $leaf [$leaf getLocation]
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_clkpad_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    set_placement_padding -global \
+      -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+      -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set moved_away 0
+    dict for {leaf count} $pad_leaves {
+      lassign [dict get $wanted_locations $leaf] x y
+      set far 0
+      set net [[$leaf findITerm A] getNet]
+      while {[set driver [::eco_leaf_driver $net]] ne "" && [string match eco_clkpad_* [$driver getName]]} {
+        lassign [$driver getLocation] pad_x pad_y
+        if {abs($pad_x - $x) + abs($pad_y - $y) > $pad_limit} {
+          set far 1
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+      if {$far} {
+        ::eco_set_pads $leaf 0
+        dict unset pad_leaves $leaf
+        incr moved_away
+      } else {
+        incr changed
+        incr total $count
+      }
+    }
+    utl::info FLW 977 [format "ECO clock leaves: %d leaves get %d buffers, step %.1f ps; %d leaves keep none, their pads would stand more than %.1f um away" \
+      $changed $total [expr {$step * 1e12}] $moved_away [expr {$pad_limit / double($dbu)}]]
   }
   set leaf_changes $changed
-  utl::info FLW 977 [format "ECO clock leaves: %d leaves get %d buffers, step %.1f ps; %d leaves keep none, their pads would stand more than %.1f um away" \
-    $changed $total [expr {$step * 1e12}] $moved_away [expr {$pad_limit / double($dbu)}]]
   if {$changed} {
     set clock_pass [::eco_route_changes $cells_before $pins_before ${eco_stem}_leaves]
     if {[dict get $clock_pass violations] > 0} {
@@ -881,14 +978,6 @@ proc ::eco_slew_pins {} {
     lappend pins $pin
   }
   return [lsort -unique $pins]
-}
-proc ::eco_dont_use {name} {
-  foreach pattern $::env(DONT_USE_CELLS) {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
 }
 proc ::eco_stronger {master} {
   if {![regexp {^(.*x)([0-9]+(?:p[0-9]+)?)(f?)(_ASAP7_\w+)$} [$master getName] -> base drive fast suffix]} {

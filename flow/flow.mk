@@ -67,10 +67,19 @@ flow_eco_inputs = --sections CORNERS PLACEMENT "CLOCK TREE" ROUTING "DETAILED RO
 # route left 19 violations, so it was not taken; on fetch-and-commit the
 # early leaves lie in the full north strip, where no buffer finds room beside
 # them (runs/closure_3.rst).
+# ECO_CLOCK_LEAF_MODE=size slows an early leaf by a weaker size of its
+# driver instead, with no new cell, and ECO_CLOCK_SLEW_PS bounds the clock
+# slew at SS that this may leave at its sinks. On a copy of fetch-and-commit's
+# routed database of the make signoff run of 856089b it narrowed the routed
+# tree from 44.1 to 40.3 ps at 50 ps, and its route of the 102 changed nets
+# took an hour at four threads (runs/closure_6.rst); it is not taken.
 ECO_CLOCK_STEP_PS ?= 20
+ECO_CLOCK_LEAF_MODE ?= pad
+ECO_CLOCK_SLEW_PS ?=
 eco_clock_spread = $(or $(ECO_CLOCK_SPREAD_PS),$(ECO_CLOCK_SPREAD_PS_$(1)))
 flow_eco_settings = $(if $(ECO_SETUP_SLACK_MARGIN), ECO_SETUP_SLACK_MARGIN=$(ECO_SETUP_SLACK_MARGIN)) \
-  $(if $(call eco_clock_spread,$(1)), ECO_CLOCK_SPREAD_PS=$(call eco_clock_spread,$(1)) ECO_CLOCK_STEP_PS=$(ECO_CLOCK_STEP_PS))
+  $(if $(call eco_clock_spread,$(1)), ECO_CLOCK_SPREAD_PS=$(call eco_clock_spread,$(1)) ECO_CLOCK_STEP_PS=$(ECO_CLOCK_STEP_PS) \
+    ECO_CLOCK_LEAF_MODE=$(ECO_CLOCK_LEAF_MODE) ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS))
 flow_finish_inputs = --sections CORNERS FINISHING --outputs $(call flow_out,$(1))/final.odb \
   $(call flow_out,$(1))/final.gds --inputs $(call flow_settings,$(1)) $(call flow_stamp,$(1),eco) \
   $(FLOW_ROOT)/flow/final_report.tcl $(FLOW_ROOT)/flow/stage_report.tcl
@@ -157,7 +166,8 @@ eco-$(1): route-$(1)
 	  $(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco_clock \
 	    ECO_SETUP_SLACK_MARGIN=$(ECO_SETUP_SLACK_MARGIN) ECO_INPUT=5_2_route_eco_repair.odb \
 	    ECO_STEM=5_2_route_eco_clock ECO_CLOCK_SPREAD_PS=$(call eco_clock_spread,$(1)) \
-	    ECO_CLOCK_STEP_PS=$(ECO_CLOCK_STEP_PS) &&) \
+	    ECO_CLOCK_STEP_PS=$(ECO_CLOCK_STEP_PS) ECO_CLOCK_LEAF_MODE=$(ECO_CLOCK_LEAF_MODE) \
+	    ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) &&) \
 	  $(call flow_write,$(1),eco,$(call flow_eco_inputs,$(1)),$(call flow_eco_settings,$(1))); }
 
 # FINISHING: filler cells, final database with extracted parasitics, GDS
