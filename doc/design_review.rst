@@ -265,3 +265,26 @@ judged or derived, with the run or test that now covers it.
        planned figures as the complete design places them. Nothing was padded
        or cut.
      - ``make cell-parts-LEVEL`` (``scripts/cell_parts.py``) on run 5
+   * - I6
+     - The partition views, as ``write_timing_model`` writes them, gave their
+       input pins no slew limit. The top's repair and sign-off therefore
+       judged no slew at a partition's inputs, and in run 6 the register
+       nets from ``u_regs`` reached the banks' pins at up to 568 ps at SS
+       (320 allowed at the cells behind them). The ECO's slew round, which
+       sets the limit on the whole design, counted them and was not taken.
+     - high
+     - Each view's input pins carry the strictest ``default_max_transition``
+       of the corner's cell libraries (``flow/views.tcl``), so the top's
+       repair buffers those nets from placement on.
+     - Trial placement of run 6's top with the new views (runs/closure_6.rst:
+       0 partition inputs over the limit against 74); the rebuilt top of
+       run 6 and its sign-off
+   * - I7
+     - The top's tree stage named a trunk or flops' pad by the count of pads,
+       which a pad taken out and put back could leave to an older pad; the
+       next pad then got no net, and the stage stopped on a NULL handle in
+       run 6, the first run in which the balance went that way.
+     - medium
+     - Each pad takes the next free index, and the tree builder's helpers stop
+       with the name that they could not create.
+     - The top's tree stage of run 6 rebuilt with ``19a6fda``

@@ -704,3 +704,43 @@ that decided something have a record beside this table.
      - bank 0, fetch-and-commit 0 after routing
      - bank 3,966.1
      - closure_5
+   * - run 6 resumed: fetch-and-commit's ECO and sign-off
+     - ``ocu_fetch``
+     - signed off (``--record`` and ``--release``)
+     - +40.8 (sign-off)
+     - 0
+     - +5.1 (FF, sign-off)
+     - 0
+     - 0
+     - 2,052.7
+     - closure_6
+   * - run 6, first top (``19a6fda``): ECO not taken on the partitions' input slews
+     - ``ocu_hub``
+     - ``5_2_route`` (routed, ECO rejected)
+     - +123.3
+     - 0
+     - -20.6 (FF)
+     - 0
+     - 0
+     - not kept
+     - closure_6
+   * - early clock leaves slowed by a weaker driver, slew bound 38.1 ps
+     - ``ocu_fetch``
+     - ECO clock pass, routed and extracted
+     - +21.5
+     - 0
+     - -1.9 (FF)
+     - not run
+     - 0
+     - not kept
+     - closure_6
+   * - early clock leaves slowed by a weaker driver, slew bound 50 ps
+     - ``ocu_fetch``
+     - ECO clock pass, routed and extracted
+     - +20.9
+     - 0
+     - +0.1 (FF)
+     - not run
+     - 0
+     - not kept
+     - closure_6
