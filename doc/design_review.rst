@@ -223,7 +223,7 @@ judged or derived, with the run or test that now covers it.
        trunk now shares a stem and reaches the far banks in two buffers.
      - ``make flat-timing`` (uncommon insertion, partition tree and trunk
        branch items) and its bad inputs ``uncommon_insertion``,
-       ``partition_tree``, ``trunk_branch``; tree-stage and ECO trials of runs/closure_4.rst; the release run (planned)
+       ``partition_tree``, ``trunk_branch``; tree-stage and ECO trials of runs/closure_4.rst; ``make flat-timing`` in run 6 (release 1.1): M - C 405.0 ps, skew 110.4 ps, still misses
    * - I2
      - ``make flat-timing`` judged setup only at SS and hold only at FF, while
        the acceptance asks both at both corners. Hold at SS and setup at FF
@@ -246,7 +246,7 @@ judged or derived, with the run or test that now covers it.
        routing and logs every clock sink's arrival before and after. The top
        keeps run 5's ECO settings, without the blockages, until a trial shows
        what they do there.
-     - ECO trials on run 5's fetch-and-commit and bank (runs/closure_4.rst, the ECO's ``clock_sinks`` report); the release run (planned)
+     - ECO trials on run 5's fetch-and-commit and bank (runs/closure_4.rst, the ECO's ``clock_sinks`` report); run 6: the bank's sinks moved -4.1 to +2.6 ps and fetch-and-commit's -4.0 to +4.8 ps
    * - I4
      - Flat timing counted only ``hold*`` instances as hold buffers, so the
        ECO's ``eco_hold_*`` delay cells and the top's hold buffers inside kept
@@ -278,7 +278,7 @@ judged or derived, with the run or test that now covers it.
        repair buffers those nets from placement on.
      - Trial placement of run 6's top with the new views (runs/closure_6.rst:
        0 partition inputs over the limit against 74); the rebuilt top of
-       run 6 and its sign-off
+       run 6: ECO taken with 0 slew pins, ``SIGNOFF PASS``
    * - I7
      - The top's tree stage named a trunk or flops' pad by the count of pads,
        which a pad taken out and put back could leave to an older pad; the
@@ -287,4 +287,5 @@ judged or derived, with the run or test that now covers it.
      - medium
      - Each pad takes the next free index, and the tree builder's helpers stop
        with the name that they could not create.
-     - The top's tree stage of run 6 rebuilt with ``19a6fda``
+     - The top's tree stage of run 6 rebuilt with ``19a6fda`` (seven pads on
+       the flops' tree, no stop)

@@ -60,8 +60,8 @@ The insertion delay from the ``clk`` pin to the latest sink is limited to
 with the derates. The port delays below count from the mean arrival at the
 top's registers, so the chip's clock tree should reach the ``clk`` pin early by
 about that arrival. The figures are from ``make flat-timing`` on the release
-run (``make signoff`` of ``741ccfa``, run record Closure of the partitions and
-the clock across the hierarchy), at SS.
+run of release 1.1 (run 6, ``2c22dc9``, run record Closure, sixth pass), at
+SS.
 
 .. list-table::
    :header-rows: 1
@@ -71,16 +71,16 @@ the clock across the hierarchy), at SS.
      - release run
    * - latest sink, late derate
      - at most 595 ps
-     - 529.1 ps
+     - 495.9 ps
    * - skew across the hierarchy, derated
      - at most 100 ps
-     - 118.1 ps (a miss)
+     - 110.4 ps (a miss)
    * - every sink, midway arrival
      - within M plus or minus 22.5 ps
-     - 434.7 to 493.8 ps, M 471.6 ps (a miss)
+     - 407.3 to 463.2 ps, M 436.1 ps (a miss)
    * - top flops' mean
      - within 10 ps of M
-     - 467.9 ps (448.0 to 481.9 ps)
+     - 440.0 ps (418.8 to 463.2 ps)
 
 Resets
 ------
@@ -425,19 +425,21 @@ views serve flat timing across the hierarchy.
 Open items
 ----------
 
-The block is not signed off. The figures below are from the release run, and
-every miss stands in ``signoff/pending``.
+The block is not signed off as a whole. The figures below are from the
+release run of release 1.1, and every miss stands in ``signoff/pending``.
 
-* ``ocu_bank`` signs off (``SIGNOFF PASS``).
-* ``ocu_fetch`` meets setup (+37.9 ps), hold and IR drop, but its detailed
-  routing stopped after 20 passes with 60 violations in its north-east corner
-  (9 shorts and 8 DRC markers at sign-off), and 10 pins miss the slew limit at
-  SS.
-* ``ocu_hub`` misses hold by 1.4 ps at SS on one requester input path and fails
-  its levels check on fetch-and-commit.
-* Flat timing meets setup and hold. The skew across the hierarchy is 118.1 ps
-  against 100, and the partition trees spread 34.0 ps (bank) and 48.2 ps
-  (fetch-and-commit) against their 30 ps share.
+* Every level signs off (``SIGNOFF PASS``): ``ocu_bank`` setup +38.6 ps and
+  hold +5.5 ps, ``ocu_fetch`` +40.8 ps and +5.1 ps, ``ocu_hub`` +104.4 ps and
+  +5.1 ps.
+* Flat timing meets setup and hold at SS and FF in both modes (setup +38.6
+  ps, hold +4.5 ps at worst). The skew across the hierarchy is 110.4 ps
+  against 100; the partition trees spread 34.5 to 34.7 ps (bank) and 48.9 ps
+  (fetch-and-commit) against their 30 ps share, and M - C is 405.0 ps
+  against 400.
+* The partition views carry a slew limit of 320 ps on every input pin. A
+  chip flow that reads them keeps the slew at the partitions' inputs within
+  it; before release 1.1 the views had none, and the top's register nets
+  reached 568 ps there.
 * The views were collected by ``make handoff`` in the release run. The
   hand-off has Liberty and a LEF of ``ocu_hub`` itself from the same
   collection.

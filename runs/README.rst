@@ -744,3 +744,13 @@ that decided something have a record beside this table.
      - 0
      - not kept
      - closure_6
+   * - run 6, top rebuilt with the views' slew limits (``2c22dc9``), release 1.1
+     - ``ocu_hub``
+     - signed off (``--record``)
+     - +104.4 (sign-off)
+     - 0
+     - +5.1 (FF, sign-off)
+     - 0
+     - 0
+     - 2,486.9
+     - closure_6

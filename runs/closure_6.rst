@@ -155,6 +155,133 @@ SS, with the new views read by both, run 6's first placed top has 74
 partition data inputs over 320 ps and the trial's none (the five partition
 clock pins, still off the clock net before the tree, aside).
 
+The top rebuilt (release 1.1)
+-----------------------------
+
 ``make signoff`` in run 6's checkout then went on with ``2c22dc9`` pulled
 in, from 07:28: the views and the top from its floorplan at the pinned
-thread counts, the partitions' stages up to date.
+thread counts, the partitions' stages up to date. (``SIGNOFF_JOBS=3`` was
+given in the environment, which the stamps do not read.)
+
+* Placement: 98 buffers on 10 nets in the last repair; on the placement
+  estimate at SS, 0 partition data inputs over 320 ps.
+* Tree stage: the banks' pins at 152.4 to 155.5 ps and fetch-and-commit's at
+  171.6 ps (SS, estimate); the flops 11.9 ps after the partition sinks' mean
+  (target 12.8), with seven pads on the flops' tree.
+* Global route: no overflow, setup +80.9 ps, hold +10.0 ps; detailed route
+  38 min to 0 violations.
+* ECO, taken in 14 min: hold -8.3 to +5.1 ps at FF with 10 delay cells,
+  eight register clock pins moved nearer a leaf, slew pins 0 to 0, 30 nets
+  routed again, 0 DRC violations.
+* ``signoff run signoff/ocu_hub.toml --record``: ``SIGNOFF PASS``, 29
+  passed; setup +104.4 ps, hold +5.1 ps, 262,580 um of wire, 117.6 mW.
+  ``signoff run --release`` on the same build: ``SIGNOFF PASS``, 30 passed
+  (the bank and fetch-and-commit 29 each).
+* Own checks: reset unknowns, scan shift (37 of 37), targets and floorplan
+  pass; ``make handoff`` collected 30 files of 3 levels
+  (``runs/handoff_1.1_manifest.txt``).
+
+Standard cells placed (``make cell-parts-LEVEL`` on the final databases):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesis logic
+     - scan
+     - clock tree
+     - hold buffers
+     - other repair
+     - tie
+     - total
+   * - bank
+     - 21,292
+     - 125
+     - 1,476
+     - 2,797
+     - 1,272
+     - 10
+     - 26,972
+   * - fetch-and-commit
+     - 10,211
+     - 69
+     - 547
+     - 1,835
+     - 2,319
+     - 104
+     - 15,085
+   * - top
+     - 11,628
+     - 96
+     - 853
+     - 2,127
+     - 2,302
+     - 43
+     - 17,049
+
+The hub places 4 x 26,972 + 15,085 + 17,049 = 140,022 standard cells.
+
+Flat timing
+-----------
+
+``make flat-timing`` in the run: 44 passed, 13 failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 6
+     - run 5
+   * - setup func SS / FF
+     - +38.6 / +277.3 ps
+     - +38.4 / +271.5 ps
+   * - hold func SS / FF
+     - +5.0 / +4.5 ps
+     - +13.7 / +5.4 ps
+   * - setup shift SS / FF, hold shift SS / FF
+     - +905.1 / +1,002.8 ps, +5.0 / +4.5 ps
+     - not in this table of run 5
+   * - insertion, late derate (at most 595)
+     - 495.9 ps
+     - 534.4 ps
+   * - skew (at most 100)
+     - 110.4 ps
+     - 113.8 ps
+   * - midway arrivals, M
+     - 407.3 to 463.2 ps, M 436.1 ps
+     - 443.7 to 498.7 ps, M 475.7 ps
+   * - M - C (at most 400)
+     - 405.0 ps
+     - 441.6 ps
+   * - partition spreads (at most 30)
+     - banks 34.5 to 34.7 ps, fetch-and-commit 48.9 ps
+     - 33.6 and 52.1 ps
+   * - partition tree means (at most 290)
+     - banks 276.4 to 276.8 ps, fetch-and-commit 252.0 ps
+     - not in this table of run 5
+   * - trunk branches
+     - banks 124.6 to 133.3 ps (123.2 to 123.6 allowed), fetch-and-commit
+       154.9 ps (148.0)
+     - banks 162.9 to 170.2 ps, fetch-and-commit 185.8 ps
+   * - hold buffers
+     - 7.16%, 8.69%, 8.62%
+     - 7.16%, 8.67%, 8.65%
+
+The stem trunk took 39 ps off the insertion and 37 ps off M - C; the skew
+fell by 3.4 ps. The pair that sets it is now a top flop
+(``g_rsp[3].u_buffer/entry_q[208]``, 495.9 ps late) against
+fetch-and-commit's ``beat_data[99]`` (380.0 ps early), so what limits it is
+fetch-and-commit's routed tree, 48.9 ps wide against the 30 ps share, and the
+top flops' own spread (418.8 to 463.2 ps midway).
+
+Open
+----
+
+* The flat clock budget (skew, sink window, partition spreads, uncommon
+  insertion, trunk branches), in ``signoff/pending``.
+* Fetch-and-commit's early leaves: neither pads (no room) nor weaker
+  drivers (slew-bound, an hour's route for 3.8 ps) close its spread; a tree
+  rebuilt with the routed wires' delays, or its early groups placed away
+  from the north strip, is not tried.
+* A ``make signoff`` from a clean checkout of ``2c22dc9`` in one go was not
+  run; run 6 was resumed twice across two fixes.

@@ -6,41 +6,41 @@ ocu_bank,core_area_um2,9693.69
 ocu_bank,die_area_um2,10167.8
 ocu_bank,excepted_endpoints,8856
 ocu_bank,exceptions,3
-ocu_bank,hold_slack_ns,0.005367
+ocu_bank,hold_slack_ns,0.005485
 ocu_bank,multicycles,17
 ocu_bank,period_ns,1.111
-ocu_bank,power_mw,23.2171
-ocu_bank,setup_slack_ns,0.038317
+ocu_bank,power_mw,23.2166
+ocu_bank,setup_slack_ns,0.038563
 ocu_bank,synth_cells,22927
 ocu_bank,timed_endpoints,22596
-ocu_bank,wire_length_um,173214
+ocu_bank,wire_length_um,173218
 ocu_fetch,bench_hit_checks_per_100_cycles,400
 ocu_fetch,bench_hit_latency_cycles,7
-ocu_fetch,cell_area_um2,2051.87
+ocu_fetch,cell_area_um2,2052.7
 ocu_fetch,core_area_um2,6616.99
 ocu_fetch,die_area_um2,7030.54
 ocu_fetch,excepted_endpoints,4858
 ocu_fetch,exceptions,3
-ocu_fetch,hold_slack_ns,0.002463
+ocu_fetch,hold_slack_ns,0.005072
 ocu_fetch,multicycles,17
 ocu_fetch,period_ns,1.111
-ocu_fetch,power_mw,18.4915
-ocu_fetch,setup_slack_ns,0.045304
+ocu_fetch,power_mw,18.4897
+ocu_fetch,setup_slack_ns,0.040782
 ocu_fetch,synth_cells,11307
 ocu_fetch,timed_endpoints,14675
-ocu_fetch,wire_length_um,166202
+ocu_fetch,wire_length_um,166389
 ocu_hub,bench_hit_checks_per_100_cycles,400
 ocu_hub,bench_hit_latency_cycles,7
-ocu_hub,cell_area_um2,2468.53
+ocu_hub,cell_area_um2,2486.87
 ocu_hub,core_area_um2,72486.2
 ocu_hub,die_area_um2,73737.2
 ocu_hub,excepted_endpoints,328
 ocu_hub,exceptions,11
-ocu_hub,hold_slack_ns,0.008214
+ocu_hub,hold_slack_ns,0.005069
 ocu_hub,max_delays_ns,1.111
 ocu_hub,period_ns,1.111
-ocu_hub,power_mw,117.657
-ocu_hub,setup_slack_ns,0.096763
+ocu_hub,power_mw,117.623
+ocu_hub,setup_slack_ns,0.104424
 ocu_hub,synth_cells,12714
 ocu_hub,timed_endpoints,16464
-ocu_hub,wire_length_um,262687
+ocu_hub,wire_length_um,262580
