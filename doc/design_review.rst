@@ -289,3 +289,18 @@ judged or derived, with the run or test that now covers it.
        with the name that they could not create.
      - The top's tree stage of run 6 rebuilt with ``19a6fda`` (seven pads on
        the flops' tree, no stop)
+   * - I8
+     - Each partition's tree has two subtrees under its clock pin, the main
+       one and one behind the tree builder's delay buffers. The balance
+       measures them on the M5 estimate, where the bank's sit 6.6 ps apart
+       on the median; routed, the delay-buffer subtree runs 10.3 ps earlier
+       in the bank and 6.2 ps in fetch-and-commit, and across the hub the
+       subtrees span 41 ps (bank) and 49 ps (fetch-and-commit). With run 6's
+       partitions, no change at the top alone gives a skew under 101.2 ps.
+     - high
+     - Open: the partitions' trees must narrow (measured on a wire estimate
+       that reads the routed subtrees, or balanced again after routing),
+       which means routing both partitions again. The listing of every sink
+       and the subtree readings are in place for that run.
+     - ``make flat-timing`` (``clock_sinks.csv``), ``scripts/clock_floor.py``
+       and ``make clock-subtrees-LEVEL`` on run 6 (runs/closure_7.rst)

@@ -101,6 +101,25 @@ proc ::set_chain {inst length} {
     set net $buffered
   }
 }
+# WIRE ESTIMATE OF THE BALANCE
+# The tree is estimated on M5. On run 6's bank, routing left the subtree under
+# the CTS delay buffers 10.3 ps earlier (median) than the main subtree, and
+# the platform's clock estimate (51 ohm/um) read that difference (11.5 ps) on
+# the built tree where M5 did not (runs/closure_7.rst). With
+# CLOCK_BALANCE_WIRE_RC=platform the groups are measured on the platform's
+# clock estimate, and the tree stage goes on with M5 afterwards. Unset, the
+# balance measures on M5. Tried on copies of run 6's placed partitions to
+# global route, both trees spread wider and the subtrees stayed apart, so it
+# is off.
+set balance_platform_rc [expr {[info exists ::env(CLOCK_BALANCE_WIRE_RC)] && $::env(CLOCK_BALANCE_WIRE_RC) eq "platform"}]
+if {[info exists ::env(CLOCK_BALANCE_WIRE_RC)] && $::env(CLOCK_BALANCE_WIRE_RC) ni {"" platform}} {
+  utl::error FLW 945 "CLOCK_BALANCE_WIRE_RC is $::env(CLOCK_BALANCE_WIRE_RC), neither empty nor platform"
+}
+if {$balance_platform_rc} {
+  source $::env(SET_RC_TCL)
+  estimate_parasitics -placement
+  utl::info FLW 946 "the balance measures on the platform's clock wire estimate"
+}
 set group_times {}
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
@@ -158,4 +177,20 @@ foreach pass {1 2 3} {
     $pass $changed [dict size $group_times] $buffers [expr {$step * 1e12}] [expr {$target * 1e12}]]
 }
 detailed_placement
+if {$balance_platform_rc} {
+  # Back on M5, the SRAMs' level is set against the latest group's mean as M5
+  # reads it, as without the option.
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set means {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[set time [::slow_latency $pin]] eq "" || [set group [::group_of $iterm]] eq ""} {
+      continue
+    }
+    dict lappend means [$group getName] $time
+  }
+  set target [tcl::mathfunc::max {*}[lmap times [dict values $means] {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]]
+  utl::info FLW 947 [format "back on M5: latest group mean %.1f ps" [expr {$target * 1e12}]]
+}
 estimate_parasitics -placement

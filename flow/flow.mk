@@ -96,7 +96,7 @@ ROUTE_GATE_SETUP_PS ?= -20
 
 define FLOW_PARTITION_RULES
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) ci-place-$(1) check-floorplan-$(1) clean-$(1)
-.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) finish-$(1) correlation-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) finish-$(1) correlation-$(1) clock-subtrees-$(1)
 
 # SYNTHESIS
 synth-$(1):
@@ -204,6 +204,14 @@ correlation-$(1): finish-$(1)
 	  CORRELATION_STAGE=6_final CORRELATION_ENDPOINTS=500 CORRELATION_OUT=$(call flow_reports,$(1))/correlation_routed.txt
 	python3 $(FLOW_ROOT)/scripts/slack_correlation.py $(call flow_reports,$(1))/correlation_grt.txt \
 	  $(call flow_reports,$(1))/correlation_routed.txt
+
+# CLOCK SUBTREES (a reading): each clock pin's arrival and subtree at the
+# tree stage, at global route and routed, in the reports folder.
+clock-subtrees-$(1):
+	$(foreach stage,4_cts 5_1_grt 6_final,$(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_subtrees.tcl \
+	  RUN_LOG_NAME_STEM=clock_subtrees_$(stage) SUBTREES_STAGE=$(stage) \
+	  SUBTREES_OUT=$(call flow_reports,$(1))/clock_subtrees_$(stage).csv && ) true
+	python3 $(FLOW_ROOT)/scripts/clock_subtrees.py $(foreach stage,4_cts 5_1_grt 6_final,$(call flow_reports,$(1))/clock_subtrees_$(stage).csv)
 
 clean-$(1):
 	rm -rf $(call flow_results,$(1)) $(call flow_logs,$(1)) $(call flow_reports,$(1)) \

@@ -754,3 +754,23 @@ that decided something have a record beside this table.
      - 0
      - 2,486.9
      - closure_6
+   * - balance on the platform's clock estimate (trial, copy of run 6's placement)
+     - ``ocu_bank``
+     - ``5_1_grt``
+     - +50.0
+     - 0
+     - +10.0 (FF)
+     - 0
+     - not run
+     - 3,972.4
+     - closure_7
+   * - balance on the platform's clock estimate (trial, copy of run 6's placement)
+     - ``ocu_fetch``
+     - ``5_1_grt``
+     - +53.8
+     - 0
+     - -13.1 (FF)
+     - 0
+     - not run
+     - 2,091.7
+     - closure_7

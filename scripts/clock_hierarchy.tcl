@@ -3,7 +3,7 @@
 set clock_name clk
 set clock_report [file join $::env(FLAT_OUT) clock.rpt]
 set clock_figures [file join $::env(FLAT_OUT) clock.figures]
-file delete -force $clock_report $clock_figures
+file delete -force $clock_report $clock_figures [file join $::env(FLAT_OUT) clock_sinks.csv]
 
 # SINKS
 # Every register and SRAM clock pin that the rising edge of clk reaches is a
@@ -93,6 +93,7 @@ foreach partition $partitions {
   }
   set segment {}
   set entries {}
+  set sink_entries {}
   foreach sink [dict get $inside_sinks $partition] {
     lassign $sink pin mid
     lassign [clock_arrival $pin max $clock_name rise 1] - path
@@ -102,6 +103,7 @@ foreach partition $partitions {
       }
     }
     set entry_name [get_full_name $entry]
+    lappend sink_entries $entry_name
     if {![dict exists $entries $entry_name]} {
       dict set entries $entry_name \
         [expr {([clock_arrival $entry max $clock_name] + [clock_arrival $entry min $clock_name]) / 2}]
@@ -109,6 +111,9 @@ foreach partition $partitions {
     lappend segment [expr {$mid - [dict get $entries $entry_name]}]
   }
   set entry_times [dict values $entries]
+  foreach sink [dict get $inside_sinks $partition] value $segment entry_name $sink_entries {
+    dict set sink_rows [get_full_name [lindex $sink 0]] [list $entry_name [ps [dict get $entries $entry_name]]]
+  }
   set low [tcl::mathfunc::min {*}$segment]
   set high [tcl::mathfunc::max {*}$segment]
   lappend clock_line sinks_$partition [llength $segment] entry_pins_$partition [dict size $entries] \
@@ -162,6 +167,20 @@ foreach sink [lrange $by_early 0 9] {
 }
 foreach name [lrange $unreached 0 19] {
   puts $stream "no rising arrival at $name"
+}
+close $stream
+
+# EVERY SINK
+# One line a sink, for reading the tree: its late, early and midway arrival,
+# the net that drives its clock pin, and inside a partition the entry pin of
+# its segment with that pin's midway arrival.
+set stream [open [file join $::env(FLAT_OUT) clock_sinks.csv] w]
+puts $stream "sink,late_ps,early_ps,mid_ps,clock_net,entry_pin,entry_mid_ps"
+foreach sink $sinks mid $mids {
+  lassign $sink pin late early
+  set name [get_full_name $pin]
+  set entry [expr {[info exists sink_rows] && [dict exists $sink_rows $name] ? [dict get $sink_rows $name] : {{} {}}}]
+  puts $stream [join [list $name [ps $late] [ps $early] [ps $mid] [get_full_name [$pin net]] {*}$entry] ","]
 }
 close $stream
 
