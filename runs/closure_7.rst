@@ -1,5 +1,5 @@
 Closure, seventh pass: where the clock skew comes from
-=====================================================
+======================================================
 
 Release 1.1 (run 6, ``runs/closure_6.rst``) meets every level's sign-off and
 misses the hub's clock budget: skew 110.4 ps against 100. This pass ran no
@@ -56,10 +56,10 @@ What this shows:
 
 * **Each partition holds two subtrees** below its clock pin: the main one
   (``clkbuf_0_clk``) and one behind the tree builder's delay buffers
-  (``delaybuf_*``). Routed, the delay-buffer subtree runs 12.4 to 12.6 ps
+  (``delaybuf_*``). Routed, the delay-buffer subtree runs 12.3 to 12.6 ps
   earlier on the median in every bank and 10.2 ps earlier in
   fetch-and-commit. Each subtree alone spans 24 to 41 ps; together they span
-  41.1 ps in a bank and 48.9 ps in fetch-and-commit.
+  40.8 to 41.0 ps in a bank and 48.9 ps in fetch-and-commit.
 * **The top's own tree spans 44.4 ps** (418.8 to 463.2), against 33.3 ps
   (432.4 to 465.7) at its tree stage. It is its gated groups that part:
   those of ``g_rsp[1].u_buffer`` sit at 423 to 425 ps, those of
