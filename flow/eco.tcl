@@ -669,6 +669,228 @@ proc ::eco_weaker {master} {
   }
   return $masters
 }
+# CLOCK SUBTREES ON EXTRACTED WIRES
+# Below a partition's clock pin the tree builder leaves two subtrees: the
+# main one (clkbuf_0_clk) and one behind its delay buffers (delaybuf_*). No
+# estimate that the tree stage has reads the offset that routing puts between
+# them: in run 6 (release 1.1) the delay-buffer subtree's sinks came 10.3 ps
+# (bank) and 6.2 ps (fetch-and-commit) earlier on the median once routed,
+# against 6.6 and 2.9 ps at the tree stage (runs/closure_7.rst). With
+# ECO_CLOCK_SUBTREES=1 each subtree is measured here on the extracted wires
+# (midway at SS), and every subtree whose earliest sink comes before the
+# other subtrees' latest earliest sink is slowed as a whole: one buffer of the
+# single-fanout chain at its root at a time takes a weaker size of its own
+# kind (no wider, so it needs no room), the swap that brings the subtree's
+# earliest sink nearest that target, while its latest sink stays within
+# ECO_CLOCK_OVER_PS of the partition's latest and no pin goes over the slew
+# limit. Only the chain's nets are routed again, before repair, which then
+# judges setup and hold on the new arrivals.
+set clock_subtrees [expr {[info exists ::env(ECO_CLOCK_SUBTREES)] && $::env(ECO_CLOCK_SUBTREES) ne ""
+  && $::env(ECO_CLOCK_SUBTREES)}]
+if {$clock_subtrees && $clock_leaves} {
+  error "ECO: the clock subtrees (ECO_CLOCK_SUBTREES) and the clock leaves (ECO_CLOCK_SPREAD_PS) are not run in one pass"
+}
+set subtree_report {}
+if {$clock_subtrees} {
+  proc ::eco_pin_arrival {iterm} {
+    sta::worst_slack_cmd max
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      return ""
+    }
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $found clk slow]} {
+      return ""
+    }
+    return [dict get $found clk slow]
+  }
+  proc ::eco_is_clock_cell {master} {
+    return [regexp {^(BUF|INV|CKINV|ICG)} [$master getName]]
+  }
+  # Every register and SRAM clock pin below a subtree's entry buffer, through
+  # buffers, inverters and clock gates.
+  proc ::eco_subtree_sinks {entry} {
+    set sinks {}
+    set nets {}
+    foreach iterm [$entry getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    set seen {}
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[::eco_is_clock_cell $master]} {
+          if {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] ne "CLK"} {
+            continue
+          }
+          foreach out [[$iterm getInst] getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend nets [$out getNet]
+            }
+          }
+        } elseif {[$master isSequential] || [$master isBlock]} {
+          lappend sinks $iterm
+        }
+      }
+    }
+    return $sinks
+  }
+  # The single-fanout buffers from the entry down: a swap there moves the
+  # whole subtree alike.
+  proc ::eco_subtree_chain {entry} {
+    set chain [list $entry]
+    set inst $entry
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        break
+      }
+      set loads {}
+      foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        break
+      }
+      set inst [[lindex $loads 0] getInst]
+      lappend chain $inst
+    }
+    return $chain
+  }
+  proc ::eco_subtree_times {sinks} {
+    set times {}
+    foreach iterm $sinks {
+      set time [::eco_pin_arrival $iterm]
+      if {$time ne ""} {
+        lappend times [list $time $iterm]
+      }
+    }
+    return [lsort -real -index 0 $times]
+  }
+  proc ::eco_subtree_line {name times} {
+    set count [llength $times]
+    return [format "%s: %d sinks, %.1f / %.1f / %.1f ps (earliest / median / latest)" $name $count \
+      [expr {[lindex $times 0 0] * 1e12}] [expr {[lindex $times [expr {$count / 2}] 0] * 1e12}] \
+      [expr {[lindex $times end 0] * 1e12}]]
+  }
+  set clock_port [expr {[info exists ::env(ECO_CLOCK_PORT)] ? $::env(ECO_CLOCK_PORT) : "clk"}]
+  set port_net [$block findNet $clock_port]
+  if {$port_net eq "NULL"} {
+    error "ECO clock subtrees: no net $clock_port"
+  }
+  set subtrees {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set entry [$iterm getInst]
+    set sinks [::eco_subtree_sinks $entry]
+    if {![llength $sinks]} {
+      continue
+    }
+    dict set subtrees [$entry getName] [dict create chain [::eco_subtree_chain $entry] sinks $sinks \
+      times [::eco_subtree_times $sinks]]
+  }
+  if {[dict size $subtrees] < 2} {
+    error "ECO clock subtrees: [dict size $subtrees] subtree below $clock_port, no pair to balance"
+  }
+  set over [expr {([info exists ::env(ECO_CLOCK_OVER_PS)] ? $::env(ECO_CLOCK_OVER_PS) : 2.0) * 1e-12}]
+  set target 0.0
+  set latest 0.0
+  set subtree_earliest 1.0
+  dict for {name subtree} $subtrees {
+    set times [dict get $subtree times]
+    set target [expr {max($target, [lindex $times 0 0])}]
+    set latest [expr {max($latest, [lindex $times end 0])}]
+    set subtree_earliest [expr {min($subtree_earliest, [lindex $times 0 0])}]
+    lappend subtree_report [::eco_subtree_line "before $name" $times]
+    utl::info FLW 993 "ECO clock subtrees, [lindex $subtree_report end]; root chain [llength [dict get $subtree chain]] buffers"
+  }
+  set subtree_range_before [list $subtree_earliest $latest]
+  set slew_before [sta::max_slew_violation_count]
+  set swaps {}
+  dict for {name subtree} $subtrees {
+    lassign [lindex [dict get $subtree times] 0] low low_pin
+    lassign [lindex [dict get $subtree times] end] high high_pin
+    if {$low >= $target - 0.5e-12} {
+      continue
+    }
+    # The chain's last buffer drives the subtree's first fanout, the longest
+    # net of the chain. On a copy of run 6's fetch-and-commit the pass took
+    # clkbuf_0_clk_regs there from BUFx12 to BUFx8; the repair's route then
+    # added 3.4 fF (24%) to its net, and the subtree's sinks came 6 ps later
+    # again, past the partition's latest, so that ECO was not taken. Only the
+    # buffers ahead of it, on short nets, are sized, unless it is the only one.
+    set candidates [dict get $subtree chain]
+    if {[llength $candidates] > 1} {
+      set candidates [lrange $candidates 0 end-1]
+    }
+    for {set round 0} {$round < 8} {incr round} {
+      set now [::eco_pin_arrival $low_pin]
+      set best [list [expr {abs($target - $now)}] "" "" $now]
+      foreach inst $candidates {
+        set original [$inst getMaster]
+        foreach master [::eco_weaker $original] {
+          $inst swapMaster $master
+          set new_low [::eco_pin_arrival $low_pin]
+          set new_high [::eco_pin_arrival $high_pin]
+          if {$new_high <= $latest + $over && abs($target - $new_low) < [lindex $best 0] - 0.1e-12
+              && [sta::max_slew_violation_count] <= $slew_before} {
+            set best [list [expr {abs($target - $new_low)}] $inst $master $new_low]
+          }
+        }
+        $inst swapMaster $original
+      }
+      lassign $best gap inst master new_low
+      if {$inst eq ""} {
+        break
+      }
+      utl::info FLW 994 [format "ECO clock subtrees: %s %s to %s, earliest sink %.1f to %.1f ps against %.1f ps" \
+        [$inst getName] [[$inst getMaster] getName] [$master getName] [expr {$now * 1e12}] \
+        [expr {$new_low * 1e12}] [expr {$target * 1e12}]]
+      lappend swaps $inst [$inst getMaster] $master
+      $inst swapMaster $master
+    }
+  }
+  if {[llength $swaps]} {
+    # The sizes are found first and set again once incremental routing watches.
+    for {set index [expr {[llength $swaps] - 3}]} {$index >= 0} {incr index -3} {
+      [lindex $swaps $index] swapMaster [lindex $swaps [expr {$index + 1}]]
+    }
+    global_route -start_incremental -allow_congestion
+    foreach {inst original master} $swaps {
+      $inst swapMaster $master
+    }
+    set subtree_pass [::eco_route_changes $cells_before $pins_before ${eco_stem}_subtrees]
+    if {[dict get $subtree_pass violations] > 0} {
+      ::eco_keep_input
+      utl::warn FLW 995 "ECO not taken: the clock subtrees' routing left [dict get $subtree_pass violations] violations. 5_2_route.odb stays as its input $eco_input"
+      exit
+    }
+    ::eco_extract [ord::get_db_block] $::env(RESULTS_DIR)/${eco_stem}_subtrees.spef
+    utl::info FLW 996 [format "ECO after the clock subtrees: setup WNS %.1f ps, TNS %.1f ps (slow); hold WNS %.1f ps (fast), %.1f ps (slow); %d slew and %d capacitance pins over the limit" \
+      {*}[dict values [::eco_figures]]]
+    set cells_before [::eco_cells $block]
+    set pins_before [::eco_net_pins $block]
+  }
+  dict for {name subtree} $subtrees {
+    lappend subtree_report [::eco_subtree_line "clock pass $name" [::eco_subtree_times [dict get $subtree sinks]]]
+    utl::info FLW 997 "ECO clock subtrees, [lindex $subtree_report end]"
+  }
+}
 # CLOCK LEAVES ON EXTRACTED WIRES
 # The routed trees spread wider than the tree stage had them: in the make
 # signoff run of b498020 fetch-and-commit's sinks arrived over 49.8 ps and
@@ -1164,6 +1386,9 @@ set passes [list [::eco_route_changes $cells_before $pins_before $eco_stem]]
 if {[info exists clock_pass]} {
   lappend passes $clock_pass
 }
+if {[info exists subtree_pass]} {
+  lappend passes $subtree_pass
+}
 set totals [dict create changes 0 added 0 resized 0 reroute 0 violations 0 antenna 0]
 foreach pass $passes {
   dict for {key value} $pass {
@@ -1315,6 +1540,37 @@ if {$clock_leaves && $leaf_changes} {
   }
   if {$now_late > $was_late + $over + 2e-12} {
     lappend worse [format "latest clock sink %.1f to %.1f ps" [expr {$was_late * 1e12}] [expr {$now_late * 1e12}]]
+  }
+}
+# The clock subtrees are taken only for a narrower range of the partition's
+# sinks, without its latest later by more than ECO_CLOCK_OVER_PS and 2 ps.
+# Every subtree's earliest, median and latest sink before, after the clock
+# pass and after the whole ECO stand in ${eco_stem}_clock_subtrees.txt.
+if {$clock_subtrees} {
+  set now_early 1.0
+  set now_late 0.0
+  dict for {name subtree} $subtrees {
+    set times [::eco_subtree_times [dict get $subtree sinks]]
+    set now_early [expr {min($now_early, [lindex $times 0 0])}]
+    set now_late [expr {max($now_late, [lindex $times end 0])}]
+    lappend subtree_report [::eco_subtree_line "after the ECO $name" $times]
+    utl::info FLW 998 "ECO clock subtrees, [lindex $subtree_report end]"
+  }
+  lassign $subtree_range_before was_early was_late
+  lappend subtree_report [format "range of the partition's sinks %.1f to %.1f ps before, %.1f to %.1f ps after" \
+    [expr {$was_early * 1e12}] [expr {$was_late * 1e12}] [expr {$now_early * 1e12}] [expr {$now_late * 1e12}]]
+  set stream [open $::env(REPORTS_DIR)/${eco_stem}_clock_subtrees.txt w]
+  puts $stream "# clock subtrees below the partition's clock pin, midway arrivals at SS on extracted wires (flow/eco.tcl)"
+  puts $stream [join $subtree_report "\n"]
+  close $stream
+  if {[llength $swaps]} {
+    if {$now_late - $now_early > $was_late - $was_early - 1e-12} {
+      lappend worse [format "clock sinks range %.1f to %.1f ps" [expr {($was_late - $was_early) * 1e12}] \
+        [expr {($now_late - $now_early) * 1e12}]]
+    }
+    if {$now_late > $was_late + $over + 2e-12} {
+      lappend worse [format "latest clock sink %.1f to %.1f ps" [expr {$was_late * 1e12}] [expr {$now_late * 1e12}]]
+    }
   }
 }
 if {[llength $worse]} {

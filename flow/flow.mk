@@ -73,11 +73,22 @@ flow_eco_inputs = --sections CORNERS PLACEMENT "CLOCK TREE" ROUTING "DETAILED RO
 # routed database of the make signoff run of 856089b it narrowed the routed
 # tree from 44.1 to 40.3 ps at 50 ps, and its route of the 102 changed nets
 # took an hour at four threads (runs/closure_6.rst); it is not taken.
+# ECO_CLOCK_SUBTREES_<level>=1 balances the subtrees below the partition's
+# clock pin on the extracted wires before repair (flow/eco.tcl, CLOCK
+# SUBTREES); ECO_CLOCK_SUBTREES sets it for both. On copies of run 6's routed
+# partitions it narrowed the bank's sinks from 304.9-343.6 to 311.2-344.0 ps
+# (sign-off passed), and on fetch-and-commit the repair's route moved the
+# clock sinks 1.3 to 16.2 ps after the pass, so that ECO was not taken
+# (runs/closure_8.rst). It is on for the bank only.
+ECO_CLOCK_SUBTREES_ocu_bank ?= 1
+ECO_CLOCK_SUBTREES_ocu_fetch ?= 0
+eco_clock_subtrees = $(or $(ECO_CLOCK_SUBTREES),$(ECO_CLOCK_SUBTREES_$(1)))
 ECO_CLOCK_STEP_PS ?= 20
 ECO_CLOCK_LEAF_MODE ?= pad
 ECO_CLOCK_SLEW_PS ?=
 eco_clock_spread = $(or $(ECO_CLOCK_SPREAD_PS),$(ECO_CLOCK_SPREAD_PS_$(1)))
 flow_eco_settings = $(if $(ECO_SETUP_SLACK_MARGIN), ECO_SETUP_SLACK_MARGIN=$(ECO_SETUP_SLACK_MARGIN)) \
+  ECO_CLOCK_SUBTREES=$(call eco_clock_subtrees,$(1)) \
   $(if $(call eco_clock_spread,$(1)), ECO_CLOCK_SPREAD_PS=$(call eco_clock_spread,$(1)) ECO_CLOCK_STEP_PS=$(ECO_CLOCK_STEP_PS) \
     ECO_CLOCK_LEAF_MODE=$(ECO_CLOCK_LEAF_MODE) ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS))
 flow_finish_inputs = --sections CORNERS FINISHING --outputs $(call flow_out,$(1))/final.odb \
@@ -161,11 +172,12 @@ eco-$(1): route-$(1)
 	  if [ ! -f $$$$routed ] || [ $(call flow_stamp,$(1),route) -nt $$$$routed ]; then \
 	    cp $(call flow_results,$(1))/5_2_route.odb $$$$routed; fi && \
 	  $(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
-	    ECO_SETUP_SLACK_MARGIN=$(ECO_SETUP_SLACK_MARGIN) ECO_CLOCK_SPREAD_PS= && \
+	    ECO_SETUP_SLACK_MARGIN=$(ECO_SETUP_SLACK_MARGIN) ECO_CLOCK_SPREAD_PS= \
+	    ECO_CLOCK_SUBTREES=$(call eco_clock_subtrees,$(1)) && \
 	  $(if $(call eco_clock_spread,$(1)),cp $(call flow_results,$(1))/5_2_route.odb $(call flow_results,$(1))/5_2_route_eco_repair.odb && \
 	  $(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco_clock \
 	    ECO_SETUP_SLACK_MARGIN=$(ECO_SETUP_SLACK_MARGIN) ECO_INPUT=5_2_route_eco_repair.odb \
-	    ECO_STEM=5_2_route_eco_clock ECO_CLOCK_SPREAD_PS=$(call eco_clock_spread,$(1)) \
+	    ECO_STEM=5_2_route_eco_clock ECO_CLOCK_SPREAD_PS=$(call eco_clock_spread,$(1)) ECO_CLOCK_SUBTREES=0 \
 	    ECO_CLOCK_STEP_PS=$(ECO_CLOCK_STEP_PS) ECO_CLOCK_LEAF_MODE=$(ECO_CLOCK_LEAF_MODE) \
 	    ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) &&) \
 	  $(call flow_write,$(1),eco,$(call flow_eco_inputs,$(1)),$(call flow_eco_settings,$(1))); }
