@@ -298,9 +298,69 @@ judged or derived, with the run or test that now covers it.
        subtrees span 41 ps (bank) and 49 ps (fetch-and-commit). With run 6's
        partitions, no change at the top alone gives a skew under 101.2 ps.
      - high
-     - Open: the partitions' trees must narrow (measured on a wire estimate
-       that reads the routed subtrees, or balanced again after routing),
-       which means routing both partitions again. The listing of every sink
-       and the subtree readings are in place for that run.
+     - Partly fixed: the ECO stage balances the subtrees on the extracted
+       wires (``flow/eco.tcl``, CLOCK SUBTREES), by weaker sizes of the
+       buffers at the early subtree's root. On a copy of run 6's routed bank
+       the delay-buffer subtree came 7.0 ps later and the sinks' range
+       narrowed from 38.7 to 32.8 ps, and sign-off passed. On
+       fetch-and-commit the first trial was not taken (I12); sized only ahead
+       of the root chain's last buffer, its range narrowed from 44.1 to
+       39.5 ps and sign-off passed. It is on for both. Assembled with the top
+       rebuilt, the hub's skew came to 100.1 ps, 0.1 ps over; it stays open
+       (signoff/pending) until a ``make signoff`` run shows it met.
      - ``make flat-timing`` (``clock_sinks.csv``), ``scripts/clock_floor.py``
-       and ``make clock-subtrees-LEVEL`` on run 6 (runs/closure_7.rst)
+       and ``make clock-subtrees-LEVEL`` on run 6 (runs/closure_7.rst);
+       ``make eco-ocu_bank`` and ``-ocu_fetch`` and ``signoff run`` of the
+       bank on copies of run 6 (runs/closure_8.rst)
+   * - I9
+     - The top's own tree parts once routed: its gated groups sit within
+       about 2 ps each, but ``g_rsp[1].u_buffer``'s at 423 to 425 ps and
+       ``g_rsp[3].u_buffer``'s at 459 to 463 ps (33.3 ps across the top's
+       sinks at its tree stage, 44.4 ps routed), and the latest sink of the
+       skew is in ``g_rsp[3]``.
+     - high
+     - Open. ``scripts/clock_floor.py --groups`` on run 6 finds that with
+       the partition subtrees and trunk branches moved, the top's groups
+       need no move when only delays are allowed (97.0 ps); a balance of the
+       top's groups on its routed wires is not written.
+     - ``scripts/clock_floor.py --groups`` on run 6's listing
+       (runs/clock_prediction_run6.txt, runs/closure_8.rst)
+   * - I10
+     - Fetch-and-commit's detailed route takes 3 h 55 min at 7 threads on
+       this machine (1 h 39 min on another): from its fourth pass on the
+       violations lie in one 25 um square by the upper SRAM's west face, and
+       the router works there on one or two threads. Its ECO's route starts
+       at 2,059 to 3,698 violations in the same place.
+     - medium
+     - Open: a wider channel west of the SRAM column (a wider block, and so
+       a new top floorplan), judged by the global route's congestion in that
+       square.
+     - run 6's ``5_2_route.log`` and the router's reports of passes 5, 10,
+       15 and 20 (runs/closure_8.rst)
+   * - I11
+     - Run 6, the release run of 1.1, took in two later commits part-way
+       and rebuilt its top from the floorplan; a clean ``make signoff`` of
+       the release commit on another machine repeated the partitions to the
+       digit and the top within 0.3 ps of setup (wire length 262,564 um
+       against 262,580).
+     - medium
+     - Open. Run 6's top stages all ran at 13 threads and rewrote every
+       file that they read; the synthesis netlist is the same. The top's
+       synthesis, floorplan and placement rebuilt from run 6's views in a
+       clean checkout of ``2c22dc9`` at another path on this machine
+       repeated run 6's metrics exactly; the later stages were not rerun.
+       A release run is now one ``make signoff`` of one commit, resumed at
+       most in the same checkout with the same inputs.
+     - runs/closure_8.rst
+   * - I12
+     - The ECO takes the clock rule off its nets while it routes, and in
+       fetch-and-commit's crowded channel the repair's route reached the
+       clock's first nets: after the subtree pass, ``clknet_0_clk_regs``
+       gained 3.4 fF (24%) and ``clknet_0_clk`` 1.0 fF, and the sinks came
+       1.3 to 16.2 ps later, most where the pass had left a weaker driver.
+     - medium
+     - The pass sizes only the buffers ahead of the chain's last one, on
+       short nets. In the second trial the route still moved the sinks 1.0
+       to 10.4 ps, and the ECO was taken (range 44.1 to 39.5 ps). Keeping the
+       router off the clock's first nets is not written.
+     - ``make eco-ocu_fetch`` on a copy of run 6 (runs/closure_8.rst)

@@ -76,12 +76,12 @@ flow_eco_inputs = --sections CORNERS PLACEMENT "CLOCK TREE" ROUTING "DETAILED RO
 # ECO_CLOCK_SUBTREES_<level>=1 balances the subtrees below the partition's
 # clock pin on the extracted wires before repair (flow/eco.tcl, CLOCK
 # SUBTREES); ECO_CLOCK_SUBTREES sets it for both. On copies of run 6's routed
-# partitions it narrowed the bank's sinks from 304.9-343.6 to 311.2-344.0 ps
-# (sign-off passed), and on fetch-and-commit the repair's route moved the
-# clock sinks 1.3 to 16.2 ps after the pass, so that ECO was not taken
-# (runs/closure_8.rst). It is on for the bank only.
+# partitions it narrowed the bank's sinks from 38.7 to 32.8 ps and
+# fetch-and-commit's from 44.1 to 39.5 ps (sizing only ahead of the chain's
+# last buffer), both signed off, and the hub's skew, assembled from them,
+# came to 100.1 ps (runs/closure_8.rst).
 ECO_CLOCK_SUBTREES_ocu_bank ?= 1
-ECO_CLOCK_SUBTREES_ocu_fetch ?= 0
+ECO_CLOCK_SUBTREES_ocu_fetch ?= 1
 eco_clock_subtrees = $(or $(ECO_CLOCK_SUBTREES),$(ECO_CLOCK_SUBTREES_$(1)))
 ECO_CLOCK_STEP_PS ?= 20
 ECO_CLOCK_LEAF_MODE ?= pad

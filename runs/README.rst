@@ -774,3 +774,43 @@ that decided something have a record beside this table.
      - not run
      - 2,091.7
      - closure_7
+   * - subtrees balanced in the ECO (trial, copy of run 6's routed bank)
+     - ``ocu_bank``
+     - signed off (``--record``)
+     - +45.3 (sign-off)
+     - 0
+     - +6.6 (FF, sign-off)
+     - 0
+     - 0
+     - 3,965.7
+     - closure_8
+   * - subtrees balanced in the ECO (trial, copy of run 6's routed fetch-and-commit)
+     - ``ocu_fetch``
+     - ECO not taken
+     - +19.8 (ECO, not taken)
+     - 0
+     - +6.1 (FF, ECO, not taken)
+     - 0
+     - 0
+     - not read
+     - closure_8
+   * - subtrees balanced in the ECO, sized ahead of the chain's last buffer (trial, copy of run 6's routed fetch-and-commit)
+     - ``ocu_fetch``
+     - signed off (``--record``)
+     - +27.1 (sign-off)
+     - 0
+     - +4.4 (FF, sign-off)
+     - 0
+     - 0
+     - 2,050.9
+     - closure_8
+   * - top rebuilt on the trials' views, flat with both trials (trial)
+     - ``ocu_hub``
+     - finished, ``make flat-timing``
+     - +134.8 (ECO); flat +37.2
+     - 0
+     - +3.3 (FF, ECO and flat)
+     - 0
+     - 0
+     - 2,487.7
+     - closure_8

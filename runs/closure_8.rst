@@ -170,8 +170,121 @@ other net; in fetch-and-commit's crowded west channel that route started at
 3,698 violations, and its repairs reached the clock's first nets. A weaker
 driver on such a net turns the added load into delay. The pass now sizes
 only the buffers ahead of the chain's last one, on short nets (in the bank
-the swaps were already there, so its result is unchanged), and
-``ECO_CLOCK_SUBTREES_ocu_fetch`` stays 0 until a run shows it taken.
+the swaps were already there, so its result is unchanged).
+
+The pass so restricted ran again on the same copy of fetch-and-commit
+(``make eco-ocu_fetch``, 7 threads, beside the top below):
+
+* swaps ``delaybuf_11_clk`` BUFx12 to BUFx5 and ``clkbuf_regs_0_clk`` BUFx12
+  to BUFx4; after the pass the delay-buffer subtree read 303.5 / 318.7 /
+  343.6 ps and the main one 302.8 / 320.0 / 342.7 ps;
+* after the whole ECO 304.6 / 319.8 / 343.6 ps and 304.9 / 322.2 / 344.1 ps:
+  the repair's route of 117 nets still moved every sink, 1.0 to 10.4 ps
+  (median 2.1), but the range of the sinks narrowed from 298.6 to 342.7 ps
+  (44.1) to 304.6 to 344.1 ps (39.5), with the latest 1.4 ps later;
+* taken: setup +15.0 to +27.1 ps, hold -2.5 to +4.4 ps at FF (+10.8 ps at
+  SS), slew pins 12 to 0, 20 cells added and 27 resized, 123 nets routed
+  again, 0 DRC violations; 1 h 31 min.
+
+Run 6's ECO on the same database gave setup +40.8 ps and hold +5.1 ps with a
+range of 298.9 to 343.9 ps. ``signoff run signoff/ocu_fetch.toml --record``
+on this trial's finished fetch-and-commit: ``SIGNOFF PASS``, 28 passed;
+setup +27.1 ps, hold +4.4 ps, 166,120 um of wire, 18.5 mW. With that and the
+flat figures below, ``ECO_CLOCK_SUBTREES_ocu_fetch`` is 1.
+
+3. The hub with the balanced partitions
+---------------------------------------
+
+The top was built again from its floorplan (``make finish-ocu_hub
+HUB_KEEP_VIEWS=1`` at 13 threads, in a clean checkout of ``4ca400a``, whose
+top inputs are those of ``2c22dc9``) on the views of the trial's bank and of
+run 6's fetch-and-commit, since the first fetch-and-commit trial was not
+taken. Its ECO: setup +134.8 ps, hold -2.7 to +3.3 ps at FF, 9 cells added,
+30 nets routed again, 14 min. ``make flat-timing`` then ran twice: on that
+build as it stands, and with the second fetch-and-commit trial's netlist and
+parasitics in place of run 6's (``--netlist`` and ``--spef``; the top's
+trunk was balanced to run 6's fetch-and-commit view, whose tree differs from
+the trial's by the ECO alone).
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - run 6 (release 1.1)
+     - top rebuilt, trial bank, run 6's fetch-and-commit
+     - the same with the trial's fetch-and-commit
+   * - skew (at most 100 ps)
+     - 110.4 ps, late top ``g_rsp[3]``, early ``u_fetch``
+     - 104.8 ps, late ``u_bank3``, early ``u_fetch``
+     - 100.1 ps, late ``u_bank3``, early ``u_bank0``
+   * - common credit, at
+     - 5.4 ps, hub root buffer
+     - 9.0 ps, trunk stem
+     - 9.0 ps, trunk stem
+   * - insertion (at most 595 ps)
+     - 495.9 ps
+     - 493.0 ps
+     - 493.0 ps
+   * - midway arrivals, M
+     - 407.3 to 463.2 ps, 436.1 ps
+     - 406.3 to 458.8 ps, 435.5 ps
+     - 411.8 to 458.8 ps, 435.8 ps
+   * - M - C (at most 400 ps)
+     - 405.0 ps
+     - 376.9 ps
+     - 377.2 ps
+   * - partition spreads (at most 30 ps)
+     - banks 34.5 to 34.7, fetch-and-commit 48.9 ps
+     - banks 32.8 to 32.9, fetch-and-commit 48.9 ps
+     - banks 32.8 to 32.9, fetch-and-commit 52.3 ps
+   * - partition means from M (within 10 ps)
+     - -5.7 to +3.4 ps
+     - banks -4.6, -0.6, +2.5, +6.1 ps; fetch-and-commit -6.1 ps
+     - banks -4.9, -0.9, +2.2, +5.8 ps; fetch-and-commit -3.6 ps
+   * - flat setup and hold
+     - met (setup +38.6 ps func SS, hold +5.0 / +4.5 ps)
+     - met: setup +48.4 ps (func SS), +286.6 ps (func FF), +905.0 ps
+       (shift SS), +1,000.6 ps (shift FF); hold +12.9 ps at SS and +3.3 ps
+       at FF in both modes
+     - met: setup +37.2 ps (func SS), +286.9 ps (func FF), +905.0 ps
+       (shift SS), +1,000.6 ps (shift FF); hold +12.9 ps at SS and +3.3 ps
+       at FF in both modes
+   * - hold buffers (under 10%)
+     - 7.16%, 8.69%, 8.62%
+     - bank 7.16%, fetch-and-commit 8.69%, top 8.98%
+     - bank 7.16%, fetch-and-commit 8.65%, top 8.98%
+   * - ``make flat-timing``
+     - 44 passed, 13 failed
+     - 50 passed, 7 failed
+     - 50 passed, 7 failed
+
+Against the prediction of part 1 (97.0 ps with the bank's delay-buffer
+subtree +5.0 ps and fetch-and-commit's +8.1 ps, trunk branches and the top's
+ungated tree moved): the partitions' subtrees moved as asked, 7.0 ps in the
+bank and 4.9 to 6.0 ps at fetch-and-commit's earliest sinks on its own
+reading, and the rebuilt top's trunk moved the late top groups earlier of
+itself (the top's sinks now 416.1 to 458.8 ps). What is left is the trunk:
+the banks' means climb from bank 0 to bank 3 (-4.9 to +5.8 ps from M), and
+the skew is bank 3's latest sink against bank 0's earliest, 0.1 ps over.
+Fetch-and-commit's own spread reads wider across the hub (52.3 ps from its
+first pin) than on its own (39.5 ps from its clock port), since its two
+entry pins sit 17 ps apart on the hub's drive.
+
+What is open
+------------
+
+* The skew, 100.1 ps on the assembled trials, is over by 0.1 ps, with no
+  margin. The next moves are at the top: the trunk's branches to the banks
+  brought together on routed wires (the ECO's trunk trim, off since its
+  trial left 30 slew pins, or a pad on bank 0's branch), and the gated
+  groups of fetch-and-commit and the top. Then ``make signoff`` of the
+  commit that sets both flags, from an empty ``build/``, which this pass did
+  not start: its partitions are predicted by the trials (each stage is
+  repeatable at its thread count), its top is not.
+* The sink window, the partition spreads (banks 32.8 ps, fetch-and-commit
+  52.3 ps against 30) stay pending.
+* Fetch-and-commit's routing time (part 4) and the top's repeatability
+  (above) stay open.
 
 4. Where fetch-and-commit's routing spends its time
 ---------------------------------------------------
@@ -224,3 +337,41 @@ with the other ECO beside it). The fix is in the floorplan: a wider channel
 west of the SRAMs (a wider block), judged by the global route's congestion in that
 square. It changes fetch-and-commit's outline and so the top's floorplan, and
 was not started in this pass.
+
+Why run 6's top may not repeat
+------------------------------
+
+Run 6 started ``make signoff`` of ``856089b`` and took in ``19a6fda`` and
+``2c22dc9`` part-way; the top was built once with the earlier views (its ECO
+was not taken, 07:11), then again from its floorplan after ``2c22dc9``
+(07:33 to 09:01). A clean ``make signoff`` of ``2c22dc9`` on another machine
+of this kind repeated the partitions to the digit, and the top came out
+setup +104.1 ps and hold +5.4 ps against run 6's +104.4 and +5.1 ps (wire
+length 262,564 um against 262,580). What was read and run here:
+
+* ``git diff 856089b 2c22dc9``: the two commits change
+  ``flow/ocu_hub/clock_tree_post.tcl``, ``flow/views.tcl`` and
+  ``scripts/cell_parts.py`` only; no partition stage and not the top's
+  synthesis reads them.
+* Run 6's top folder: every file older than the rebuild is one that no stage
+  reads (the rejected ECO's database and two of its reports, and the
+  synthesis outputs, which the rebuild's stamps found up to date). The
+  synthesis database that the floorplan reads (``1_synth.odb``) was written
+  again at 07:32. Every stage of the top ran at 13 threads (``ORD-0030`` in
+  each log).
+* The top's synthesis, floorplan and placement, rebuilt from run 6's views in
+  a clean checkout of ``2c22dc9`` at another path on this machine
+  (``make place-ocu_hub HUB_KEEP_VIEWS=1``): the netlist is byte for byte
+  run 6's, and the floorplan and placement metrics (``2_1_floorplan``,
+  ``3_3_place_gp``, ``3_4_place_resized``, ``3_5_place_dp``) equal run 6's
+  in every field but run times. The tree stage and after were started and
+  stopped to free the threads for the trial below.
+
+So up to placement the top repeats on this machine whatever the checkout's
+path, and the pulls left nothing that a stage reads. Where the clean run on
+the other machine parted from run 6 is not found: its stage metrics are not
+here to compare, and the later stages were not rerun here. The release run
+of 1.2 is one ``make signoff`` of one commit from an empty ``build/``,
+resumed at most in the same checkout with unchanged inputs, and its record
+keeps every stage's metrics, so that a later run can be compared stage by
+stage.
