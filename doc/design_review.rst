@@ -306,8 +306,9 @@ judged or derived, with the run or test that now covers it.
        fetch-and-commit the first trial was not taken (I12); sized only ahead
        of the root chain's last buffer, its range narrowed from 44.1 to
        39.5 ps and sign-off passed. It is on for both. Assembled with the top
-       rebuilt, the hub's skew came to 100.1 ps, 0.1 ps over; it stays open
-       (signoff/pending) until a ``make signoff`` run shows it met.
+       rebuilt, the hub's skew came to 100.1 ps, and to 97.9 ps with the
+       top's trunk trimmed in its ECO; it stays open (signoff/pending) until
+       a ``make signoff`` run shows it met.
      - ``make flat-timing`` (``clock_sinks.csv``), ``scripts/clock_floor.py``
        and ``make clock-subtrees-LEVEL`` on run 6 (runs/closure_7.rst);
        ``make eco-ocu_bank`` and ``-ocu_fetch`` and ``signoff run`` of the

@@ -270,17 +270,41 @@ Fetch-and-commit's own spread reads wider across the hub (52.3 ps from its
 first pin) than on its own (39.5 ps from its clock port), since its two
 entry pins sit 17 ps apart on the hub's drive.
 
+The trunk trimmed on routed wires
+---------------------------------
+
+The top's ECO ran again on the same rebuilt top with ``ECO_TRUNK_TRIM=1``
+(``make finish-ocu_hub HUB_KEEP_VIEWS=1 ECO_TRUNK_TRIM=1``, 13 threads). The
+trim sized 5 trunk buffers so that each partition's latest sink, read from
+its view on the extracted wires, came to 462.7 to 463.8 ps against 463.3 ps
+(bank 0 had been at 452.7 ps). The ECO was taken: setup +134.7 ps, hold
++3.3 ps at FF, 0 slew pins, 9 cells added, 30 nets routed again, 0 DRC
+violations, 33 min. ``make flat-timing`` with both partition trials
+(``--netlist`` and ``--spef`` as above): **skew 97.9 ps** (493.7 ps late at
+``u_bank0/u_pending.entry_gn[28][19]`` less 387.0 ps early at
+``u_fetch/beat_data[99]`` less 8.9 ps shared up to ``clkbuf_trunk_stem/Y``),
+insertion 493.7 ps, midway arrivals 414.7 to 459.9 ps around M 440.9 ps,
+M - C 382.5 ps, partition means -5.8 to +2.2 ps from M, top flops +1.2 ps,
+trunk branches within their limits; setup +37.2 ps (func SS), +289.3 ps
+(func FF), +905.0 ps (shift SS), +1,000.6 ps (shift FF), hold +12.8 ps at SS
+and +3.3 ps at FF in both modes; hold buffers 7.16%, 8.65% and 8.98%.
+51 passed, 6 failed: the sink window (414.7 to 459.9 ps against 418.4 to
+463.4) and the partition spreads (banks 32.8 to 32.9 ps, fetch-and-commit
+52.3 ps against 30), the specification's own shares of the budget. The trim
+is now on in the top's settings (``flow/ocu_hub/config.mk``). This top was
+not run through ``signoff run``.
+
 What is open
 ------------
 
-* The skew, 100.1 ps on the assembled trials, is over by 0.1 ps, with no
-  margin. The next moves are at the top: the trunk's branches to the banks
-  brought together on routed wires (the ECO's trunk trim, off since its
-  trial left 30 slew pins, or a pad on bank 0's branch), and the gated
-  groups of fetch-and-commit and the top. Then ``make signoff`` of the
-  commit that sets both flags, from an empty ``build/``, which this pass did
-  not start: its partitions are predicted by the trials (each stage is
-  repeatable at its thread count), its top is not.
+* The skew meets its limit, 97.9 ps, only on trials assembled from copies
+  of run 6: the partitions' ECO on their routed databases, the top rebuilt
+  on those views, and flat timing with the second fetch-and-commit trial in
+  place of the one the top was balanced to. The prediction of part 1
+  (97.0 ps) and this figure agree within 0.9 ps. ``make signoff`` of the
+  commit that sets both flags and the trim, from an empty ``build/``, was
+  not started: its partitions are predicted by the trials (each stage is
+  repeatable at its thread count), its top is not. The margin is 2.1 ps.
 * The sink window, the partition spreads (banks 32.8 ps, fetch-and-commit
   52.3 ps against 30) stay pending.
 * Fetch-and-commit's routing time (part 4) and the top's repeatability

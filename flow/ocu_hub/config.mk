@@ -115,10 +115,13 @@ export POST_GLOBAL_ROUTE_TCL = $(OCU_ROOT)/flow/ocu_hub/route_report.tcl
 
 # DETAILED ROUTING
 # The ECO can bring the partitions' latest sinks together on the extracted
-# wires by slower sizes of trunk buffers (flow/eco.tcl). It is off: in a
-# trial on run 5's views the trim's pass left 30 pins over the slew limit,
-# where the routed top had one, and the ECO was not taken (runs/closure_4.rst).
-export ECO_TRUNK_TRIM = 0
+# wires by slower sizes of trunk buffers (flow/eco.tcl). In a trial on run 5's
+# views the trim's pass left 30 pins over the slew limit and the ECO was not
+# taken (runs/closure_4.rst). On the top rebuilt on the views of the
+# partitions balanced in their ECO it sized 5 trunk buffers, left no slew pin,
+# and brought the hub's skew from 100.1 to 97.9 ps (runs/closure_8.rst), so
+# it is on.
+export ECO_TRUNK_TRIM = 1
 # The top's ECO keeps the settings of run 5, whose ECO was taken: no margin
 # on the slew limit and no blockages beside the clock wires. Trials with the
 # trim, with and without the blockages, left 23 nets over the slew limit once
