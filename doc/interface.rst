@@ -28,7 +28,7 @@ Clocks, resets and test
    * - ``clk``
      - in
      - 1
-     - hub clock, 1.111 ns
+     - hub clock, 1.111 ns or slower
    * - ``rst_n``
      - in
      - 1
@@ -37,7 +37,8 @@ Clocks, resets and test
    * - ``pclk``
      - in
      - 1
-     - APB clock, 10 ns, asynchronous to ``clk``
+     - APB clock, 10 ns at any phase to ``clk``; it may stop between accesses
+       (``apb_psel`` low), and the ``clk`` side goes on without it
    * - ``presetn``
      - in
      - 1
@@ -167,7 +168,9 @@ Table port (AXI4 manager, clock ``clk``)
    * - ``axi_wdata``
      - out
      - 256
-     - the entry at bytes ``2 * gn[3:0]`` and ``2 * gn[3:0] + 1``, other bytes 0
+     - the entry at bytes ``2 * gn[3:0]`` and ``2 * gn[3:0] + 1``, low byte at
+       the lower address (bits ``[16 * gn[3:0] + 15 : 16 * gn[3:0]]``), other
+       bytes 0
    * - ``axi_wstrb``
      - out
      - 32
@@ -499,7 +502,11 @@ Two security commands
 A register write and traffic
   Clearing ``CTRL.enable`` closes the ports, and accepted work finishes. The table
   registers cannot change while any fetch is outstanding. A counter event in the
-  cycle of a clearing write is kept.
+  cycle of a clearing write is kept. A check taken while the hub was enabled can
+  still wait in the hub when a ``TABLE_BASE`` or ``TABLE_LIMIT`` write is
+  accepted, and it is answered under the old or the new value. Software that
+  needs the old value waits for ``STATUS[1]`` (idle) before it writes a table
+  register.
 
 A table write and fetches of its line
   The hub writes the table only while no fetch of the granule is outstanding in
@@ -517,8 +524,10 @@ The security controller must follow these rules. The hub cannot check them.
 * Commit-only for G is sent to the other hubs only after the writing hub's
   acknowledgment with status ok. A change is complete when every hub has
   acknowledged it.
-* After status table write error the change has not taken place. No commit-only is
-  sent for it, and the controller may send the write-and-commit again.
+* After status table write error the entry in the table is not known, since the
+  memory may or may not have written the data. No commit-only is sent for the
+  change, and the controller sends the write-and-commit again until it is
+  acknowledged with status ok.
 * A second change of G is not started before the first is complete at every hub.
 * Invalidate is sent after the table has been changed by other means and that
   write has completed.

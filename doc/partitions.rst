@@ -27,6 +27,10 @@ finish first, the receiver returns its initial credits one a cycle. A sender
 never sends without a credit, so a message is never sent into logic that is
 still in reset, and no boundary needs a combinational ready.
 
+The fill and change channels are the exception. Each starts with one message
+allowed and returns no credit after reset, and ``fill_done`` or ``chg_ack``
+allows the next message.
+
 Levels, in the tables below, are one-cycle pulses where the width column says
 "pulse".
 
@@ -141,7 +145,7 @@ Parameter ``PEND_DEPTH`` (pending-granule table entries, 16 to 48 accepted; 33, 
    * - ``chg_op``
      - in
      - 2
-     - ``CHG_BLOCK``, ``CHG_INSTALL`` or ``CHG_RELEASE``
+     - 0 ``CHG_BLOCK``, 1 ``CHG_INSTALL``, 2 ``CHG_RELEASE``; 3 is never sent
    * - ``chg_gn``
      - in
      - 40
@@ -149,7 +153,8 @@ Parameter ``PEND_DEPTH`` (pending-granule table entries, 16 to 48 accepted; 33, 
    * - ``chg_entry``
      - in
      - 16
-     - the new entry (``CHG_INSTALL`` only), parity included
+     - the new entry (``CHG_INSTALL`` only) with good parity; an entry with bad
+       parity is never sent
    * - ``chg_ack``
      - out
      - pulse
@@ -181,7 +186,10 @@ which the bank sent them.
 
 ``chk_credit`` starts at zero in the top. After a reset the bank returns its
 ``CHK_CREDITS`` credits only once its clearing walk has ended. Checks that
-arrive during a later walk wait in the input buffer until it ends.
+arrive during a later walk wait in the input buffer until it ends. A check
+that moves on from the input buffer to B0 at once returns its ``chk_credit``
+two cycles after its ``chk_valid``, and a hit's ``rsp_valid`` follows four
+cycles after its ``chk_valid``.
 
 Fill channel. Fetch-and-commit sends one fill and then waits for ``fill_done``
 before it sends the next fill to the same bank. The bank pulses ``fill_done``
@@ -207,7 +215,8 @@ before it sends the next. The operations are:
 * ``CHG_RELEASE``: clears the blocked bit and installs nothing. If waiters
   joined after the block, the entry becomes a queued fetch and a fresh table
   read answers them; otherwise the entry is freed. Used for an invalidate and
-  after a table write error. ``chg_ack`` follows at once.
+  after a table write error. ``chg_ack`` follows 5 cycles after the release's
+``chg_valid``.
 
 Fetch-and-commit (``ocu_fetch``)
 --------------------------------

@@ -113,7 +113,8 @@ The entry of granule ``gn`` lies at ``TABLE_BASE + 2 * gn``. ``TABLE_BASE`` is
 64-byte aligned, and the sum is taken modulo 2\ :sup:`52`. A table fetch reads the
 aligned 64-byte line that holds the entry, which is two 256-bit beats of 16
 entries. The entry is number ``gn[4:0]`` of the line, in beat ``gn[4]`` at bytes
-``2 * gn[3:0]`` and ``2 * gn[3:0] + 1``.
+``2 * gn[3:0]`` and ``2 * gn[3:0] + 1``, with its low byte at the lower address.
+It is therefore bits ``[16 * gn[3:0] + 15 : 16 * gn[3:0]]`` of the beat.
 
 Permission table
 ~~~~~~~~~~~~~~~~
@@ -252,7 +253,8 @@ Each command goes to bank ``gn[1:0]`` as a short sequence of change operations
    * - invalidate
      - ``CHG_BLOCK``, ack, ``CHG_RELEASE``, ack, status ok
    * - bad command
-     - status bad command at once, nothing else
+     - status bad command, with ``sec_ack_valid`` 3 cycles after the edge that
+       takes the command, nothing else
 
 Write-and-commit is sent to the hub that writes the table. Commit-only goes to
 the other hubs once the write has succeeded, and invalidate drops a cached copy
@@ -476,7 +478,9 @@ the drain list of a blocked one, and the drain answers it as follows:
 * Otherwise, with the fetched entry.
 
 Only a good entry for an entry that is not blocked is written into the cache, at
-the victim way, and any later check to the granule then hits. An entry that is not
+the victim way, and any later check to the granule then hits. An entry is good
+when its parity holds, whatever its state, so an entry in state 6 or 7 is cached
+and later checks hit on it and are answered with fault ``BAD_STATE``. An entry that is not
 blocked is freed. A blocked entry stays blocked with fetch state none, and its join
 list stays with it.
 
@@ -639,7 +643,7 @@ Clocks, resets and test
 -----------------------
 
 ``clk`` drives all hub logic, and ``pclk`` (100 MHz, asynchronous) drives only the
-APB slave. Clock gates are inferred in synthesis as ``ICGx1_ASAP7_75t_R`` with
+APB slave. Clock gates are inferred in synthesis as ``ICGx1_ASAP7_75t_L`` with
 their test enable on ``scan_en``. The rule for which registers are gated:
 every enable net that drives 4 or more registers gets a gate
 (``CLOCK_GATE_MIN_FLOPS``), and a register on a smaller enable net keeps its
