@@ -124,11 +124,17 @@ reason = "each reset is asserted and released through its own synchroniser; rst_
 
 [[crossing]]
 scheme = "static"
-from = ["u_fetch.axi_araddr", "u_fetch.axi_arburst", "u_fetch.axi_arcache",
-  "u_fetch.axi_arlen", "u_fetch.axi_arlock", "u_fetch.axi_arprot", "u_fetch.axi_arqos",
-  "u_fetch.axi_arregion", "u_fetch.axi_arsize", "u_fetch.axi_awaddr",
-  "u_fetch.axi_awburst", "u_fetch.axi_awcache", "u_fetch.axi_awid",
-  "u_fetch.axi_awlen", "u_fetch.axi_awlock", "u_fetch.axi_awprot", "u_fetch.axi_awqos",
-  "u_fetch.axi_awregion", "u_fetch.axi_awsize", "u_fetch.axi_wlast",
-  "u_fetch.sec_ack_data"]
-reason = "fixed fields of fetch-and-commit's AXI and acknowledgment outputs, tied to constants inside it"
+from = ["u_fetch.axi_araddr[0]", "u_fetch.axi_araddr[1]", "u_fetch.axi_araddr[2]",
+  "u_fetch.axi_araddr[3]", "u_fetch.axi_araddr[4]", "u_fetch.axi_araddr[5]",
+  "u_fetch.axi_arburst", "u_fetch.axi_arcache", "u_fetch.axi_arlen",
+  "u_fetch.axi_arlock", "u_fetch.axi_arprot", "u_fetch.axi_arqos",
+  "u_fetch.axi_arregion", "u_fetch.axi_arsize", "u_fetch.axi_awaddr[0]",
+  "u_fetch.axi_awaddr[1]", "u_fetch.axi_awaddr[2]", "u_fetch.axi_awaddr[3]",
+  "u_fetch.axi_awaddr[4]", "u_fetch.axi_awburst", "u_fetch.axi_awcache",
+  "u_fetch.axi_awid", "u_fetch.axi_awlen", "u_fetch.axi_awlock",
+  "u_fetch.axi_awprot", "u_fetch.axi_awqos", "u_fetch.axi_awregion",
+  "u_fetch.axi_awsize", "u_fetch.axi_wlast", "u_fetch.sec_ack_data[10]",
+  "u_fetch.sec_ack_data[11]", "u_fetch.sec_ack_data[12]",
+  "u_fetch.sec_ack_data[13]", "u_fetch.sec_ack_data[14]",
+  "u_fetch.sec_ack_data[15]"]
+reason = "fixed bits of fetch-and-commit's AXI and acknowledgment outputs, tied to constants inside it: the address bits below a 64-byte read and a 32-byte write, the burst, attribute and write ID fields, and the reserved acknowledgment bits [15:10]"
