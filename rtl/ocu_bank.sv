@@ -230,6 +230,7 @@ module ocu_bank
     .pend_free(pend_free),
     .waiter_free_low(waiter_free_low),
     .waiter_free_high(waiter_free_high),
+    .drain_want(read_want),
     .b2_miss(b2_miss),
     .b2_fill(b2_fill),
     .b2_block(b2_block),

@@ -33,6 +33,7 @@ module ocu_bank_pipeline
   input  logic [PEND_COUNT_W-1:0] pend_free,
   input  logic [WAITER_COUNT_W-1:0] waiter_free_low,
   input  logic [WAITER_COUNT_W-1:0] waiter_free_high,
+  input  logic drain_want,
   // stage B2
   output logic b2_miss,
   output logic b2_fill,
@@ -72,6 +73,9 @@ module ocu_bank_pipeline
   logic [1:0] pend_flight;
   logic [1:0] waiter_flight;
   logic pend_room;
+  logic [1:0] few_low;                   // free waiters, counted up to three
+  logic [1:0] few_high;
+  logic drain_quiet;
   logic waiter_room;
   logic chg_needs_entry;
   logic memory_read;
@@ -159,7 +163,17 @@ module ocu_bank_pipeline
   assign pend_flight = 2'(b1_check | b1_block) + 2'(b2_check | b2_block);
   assign waiter_flight = 2'(b1_check) + 2'(b2_check);
   assign pend_room = pend_free > PEND_COUNT_W'(pend_flight);
-  assign waiter_room = (waiter_free_low > WAITER_COUNT_W'(waiter_flight)) & (waiter_free_high > WAITER_COUNT_W'(waiter_flight));
+
+  // A join takes the SRAM that the drain does not read, so while the drain
+  // may read before this check joins, each SRAM must cover the checks in
+  // flight. It cannot when it has no list and no fill or install is in B1
+  // (one in B2 closes B0), and the two SRAMs together then cover them. Counts
+  // saturate at three, the most in flight with this check.
+  assign few_low = (waiter_free_low > WAITER_COUNT_W'(3)) ? 2'd3 : 2'(waiter_free_low);
+  assign few_high = (waiter_free_high > WAITER_COUNT_W'(3)) ? 2'd3 : 2'(waiter_free_high);
+  assign drain_quiet = !drain_want & !b1_fill & !b1_install;
+  assign waiter_room = ((waiter_free_low > WAITER_COUNT_W'(waiter_flight)) & (waiter_free_high > WAITER_COUNT_W'(waiter_flight)))
+                     | (drain_quiet & ((3'(few_low) + 3'(few_high)) > 3'(waiter_flight)));
   assign chg_needs_entry = chg_op == CHG_BLOCK;
 
   assign chg_take = chg_held & !closed & !chg_clash & (!chg_needs_entry | pend_room);

@@ -32,9 +32,9 @@ module ocu_bank_waiters
   logic [WAITER_COUNT_W-1:0] free_count [2];
 
   // SIDE OF THE JOIN
-  // A join writes the memory that the drain does not read in this cycle.
-  // Admission keeps a free waiter in each memory for every check in flight,
-  // so the drain never has to give way.
+  // A join writes the memory that the drain does not read in this cycle, and
+  // the one with more free waiters while the drain is idle. Admission leaves a
+  // free waiter for the join in either case, so the drain never has to give way.
   assign join_high = read_valid ? !read_index[ADDR_W] : (free_count[1] > free_count[0]);
   assign join_index = {join_high, next_index[join_high]};
 
