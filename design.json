@@ -85,7 +85,10 @@
       "+test=reset_hub +seed=3",
       "+test=reset_apb +seed=4",
       "+test=config",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=reset_min +seed=5",
+      "+test=reset_apb_min",
+      "+test=waiters_512"
     ],
     "timescale": "1ns/1ps"
   },

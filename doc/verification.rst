@@ -173,7 +173,7 @@ These hold in every run.
 Runs
 ----
 
-A run's name is its plusargs. Together the twelve runs take 5 to 8 s of
+A run's name is its plusargs. Together the fifteen runs take about 10 s of
 simulation on the RTL, with the load of the machine. The scenarios that a run
 names are described in Directed scenarios below.
 
@@ -274,6 +274,35 @@ names are described in Directed scenarios below.
    * - ``+test=vectors``
      - Executes the reference model's vector files below.
      - the model's cases
+   * - ``+test=reset_min +seed=5``
+     - ``rst_n`` low at exactly two ``clk`` edges (falling 0.1 ns after an
+       edge, rising 2.25 ns later) at ten points of traffic on all four ports
+       with ``rsp_ready`` high, every second time with a command in flight and
+       otherwise with the security port idle; a first round holds it for four
+       edges. From the release until the next enable no ``req_ready``,
+       ``sec_cmd_ready`` or AXI valid may be high, no ``l2sN_rsp_valid`` from
+       the fourth edge of the reset and no ``sec_ack_valid`` from the sixth.
+       ``STATUS`` must read idle (0x2) within 400 cycles of the release, the
+       enable must complete without ``pslverr``, the held checks are answered,
+       and a fresh check in each bank and a commit-only must then be right.
+     - R6
+   * - ``+test=reset_apb_min``
+     - With the hub disabled and idle, an APB write to ``TABLE_BASE_LO`` and
+       one to ``TABLE_LIMIT_LO``, and a read of ``TABLE_BASE_LO`` after a write
+       of a value other than 0, each with its setup edge 4.0 to 8.0 ns in steps
+       of 0.5 ns before the end of a hub reset of 2, 3, 5 and 12 ``clk`` edges,
+       at three phases of ``pclk`` to ``clk`` (one low phase stretched by
+       0.37 ns between accesses). A write that completes with ``pslverr`` must
+       leave the reset value 0, one that completes without it the written
+       value, and a read that completes without ``pslverr`` must return 0.
+     - R6, S6
+   * - ``+test=waiters_512``
+     - All four ports offer a check of one granule every cycle while its table
+       read is held. Exactly 524 checks must be taken before admission stops
+       (the bank's 512 waiters, ``CHK_CREDITS`` (4) in its input buffer and two
+       in each port buffer), and the bank must count 512 misses. After the
+       release every check is answered once and the line is read once.
+     - R2
 
 The review table in Design review names these runs for each fault. R9 to R11
 are covered by timing, utilization and routing checks, not by the testbench.
@@ -513,6 +542,11 @@ had been served and its acknowledge was on its way through the APB side's
 synchroniser, while the hub reset had already cleared the read data and the
 refusal behind it. The access result's error bit now resets to 1, so such an
 access completes with ``pslverr``, and the scenario passes.
+
+The runs ``reset_min``, ``reset_apb_min`` and ``waiters_512`` were written
+against a two-cycle hub reset, APB accesses across it and a full waiter store.
+They fail on the RTL that this bench was committed with and stand on the
+pending list with their figures.
 
 Before this scenario was added, 112 further runs passed: ``random``,
 ``reset_hub`` and ``reset_apb`` with seeds 1 to 20, ``random +stall=60`` with

@@ -18,6 +18,9 @@ module ocu_hub_tb;
   localparam int RUN_RESET_APB = 9;
   localparam int RUN_CONFIG = 10;
   localparam int RUN_VECTORS = 11;
+  localparam int RUN_RESET_MIN = 12;
+  localparam int RUN_RESET_APB_MIN = 13;
+  localparam int RUN_WAITERS = 14;
 
   int selected = 0;
 
@@ -45,6 +48,10 @@ module ocu_hub_tb;
   end
 
   // The APB clock runs at 10 ns with its own phase, so its edges sweep across clk.
+  // A run may stretch one low phase between accesses to move that phase at once.
+  real pclk_stretch_ns = 0.0;
+  real clk_edge_ns = 0.0;
+
   initial begin
     pclk = 0;
     #(0.73);
@@ -52,8 +59,13 @@ module ocu_hub_tb;
       pclk = 1;
       #(5.0);
       pclk = 0;
-      #(5.0);
+      #(5.0 + pclk_stretch_ns);
+      pclk_stretch_ns = 0.0;
     end
+  end
+
+  always @(posedge clk) begin
+    clk_edge_ns = $realtime;
   end
 
   // DUT PORTS
@@ -2511,6 +2523,418 @@ module ocu_hub_tb;
     check_error_counters();
   endtask
 
+  // R6: HUB RESET AT ITS TWO-CYCLE MINIMUM
+  // rst_n falls just after a clk edge and stays low for a chosen number of rising edges. From
+  // the release until software enables the hub again no ready or valid may be high, except
+  // that the interface lets rsp_valid stand until the third edge of the reset and
+  // sec_ack_valid until the fifth.
+  // The walk of 256 cycles and eight idle cycles, the reset pipeline and one STATUS poll of
+  // about 40 cycles.
+  localparam int WALK_LIMIT = 400;
+
+  bit reset_watch = 0;
+  int reset_assert_cycle;
+  int reset_release_cycle;
+  bit [4:0] reset_faults_seen;
+  bit dropped_keys [int];
+
+  function automatic void reset_fault(int kind, string message);
+    if (!reset_faults_seen[kind]) begin
+      reset_faults_seen[kind] = 1;
+      fail($sformatf("%s, %0d edges after the release of a %0d-cycle hub reset", message, cycle - reset_release_cycle + 1,
+                     reset_release_cycle - reset_assert_cycle));
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    int edge_count;
+    int key;
+    if (reset_watch && rst_n) begin
+      edge_count = cycle - reset_assert_cycle + 1;
+      if (req_ready != 0) begin
+        reset_fault(0, $sformatf("req_ready %b with CTRL.enable 0", req_ready));
+      end
+      if (sec_cmd_ready) begin
+        reset_fault(1, "sec_cmd_ready high with CTRL.enable 0");
+      end
+      if (axi_arvalid || axi_awvalid || axi_wvalid) begin
+        reset_fault(2, $sformatf("AXI valid (AR %b, AW %b, W %b) for work that the reset dropped", axi_arvalid, axi_awvalid,
+                                 axi_wvalid));
+      end
+      if (edge_count >= 4) begin
+        for (int p = 0; p < 4; p++) begin
+          key = key_of(p, int'(rsp_data[p][8:0]));
+          if (rsp_valid[p] && dropped_keys.exists(key)) begin
+            reset_fault(3, $sformatf("port %0d: response %h with the tag of a check taken before the reset", p, rsp_data[p]));
+          end else if (rsp_valid[p]) begin
+            reset_fault(3, $sformatf("port %0d: rsp_valid with response %h", p, rsp_data[p]));
+          end
+        end
+      end
+      if (edge_count >= 6 && sec_ack_valid) begin
+        reset_fault(4, $sformatf("sec_ack_valid with acknowledgment %h", sec_ack_data));
+      end
+    end
+  end
+
+  task automatic short_reset(int edges);
+    @(posedge clk);
+    #(0.1);
+    // The five edges that sec_ack_valid may take to fall outlast a two-cycle reset, and the
+    // controller, reset with the hub, must not take an acknowledgment in them.
+    ack_stall_percent = 100;
+    rst_n = 0;
+    hub_in_reset = 1;
+    reset_assert_cycle = cycle;
+    clear_shadow();
+    #(edges * period_ns + 0.028);
+    rst_n = 1;
+    hub_in_reset = 0;
+    rst_released_at = cycle;
+    reset_release_cycle = cycle;
+    reset_faults_seen = '0;
+    reset_watch = 1;
+    if (trace) begin
+      $display("trace %0d: rst_n low for %0d edges", cycle, edges);
+    end
+
+    // responses taken up to the third edge of the reset answer their checks
+    while (cycle < reset_assert_cycle + 3) begin
+      @(posedge clk);
+    end
+    #(0.1);
+    dropped_keys.delete();
+    foreach (outstanding[key]) begin
+      dropped_keys[key] = 1;
+    end
+    sb_reset();
+  endtask
+
+  task automatic command_burst(int stop);
+    logic [39:0] gn;
+    int pick;
+    while (cycle < stop) begin
+      if (!cmd_active && command_queue.size() == 0) begin
+        gn = pool[rand32() % pool.size()];
+        pick = int'(urange(0, 99));
+        if (pick < 50) begin
+          command(OP_WRITE_COMMIT, gn, 12'(urange(0, 3)), 3'(urange(1, 5)), 0);
+        end else if (pick < 80) begin
+          command(OP_COMMIT_ONLY, gn, 12'(urange(0, 3)), 3'(urange(1, 5)), 1);
+        end else begin
+          command(OP_INVALIDATE, gn, 12'(urange(0, 3)), 3'(urange(1, 5)), 1);
+        end
+      end
+      cycles(int'(urange(1, 60)));
+    end
+  endtask
+
+  task automatic reset_round(int round, int edges, bit commands, logic [51:0] base, logic [39:0] limit);
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [39:0] g;
+    bit error;
+    int stop;
+    int idle_after;
+
+    // traffic on every port, and commands or an idle security port
+    stop = cycle + int'(urange(150, 900));
+    fork
+      port_traffic(0, stop);
+      port_traffic(1, stop);
+      port_traffic(2, stop);
+      port_traffic(3, stop);
+      if (commands) begin
+        command_burst(stop);
+      end
+    join_none
+    while (cycle < stop) begin
+      @(posedge clk);
+    end
+    $display("note: round %0d: %0d-cycle hub reset with %0d checks and %0d table reads outstanding, command in flight %0d",
+             round, edges, outstanding_count(), reads_outstanding, cmd_active);
+    short_reset(edges);
+
+    // clearing walk
+    idle_after = -1;
+    status = '0;
+    while (idle_after < 0 && cycle - reset_release_cycle < 3 * WALK_LIMIT) begin
+      apb_access(0, REG_STATUS, 0, data, error);
+      if (!error) begin
+        status = data;
+        if (data == 32'h2) begin
+          idle_after = cycle - reset_release_cycle;
+        end
+      end
+    end
+    if (idle_after < 0) begin
+      fail($sformatf("round %0d: STATUS reads %h %0d cycles after the release of a %0d-cycle hub reset, not idle (2)", round,
+                     status, cycle - reset_release_cycle, edges));
+    end else if (idle_after > WALK_LIMIT) begin
+      fail($sformatf("round %0d: STATUS read idle %0d cycles after the release of a %0d-cycle hub reset, limit %0d", round,
+                     idle_after, edges, WALK_LIMIT));
+    end else begin
+      $display("note: round %0d: STATUS read idle %0d cycles after the release", round, idle_after);
+    end
+
+    // enable
+    if (idle_after >= 0) begin
+      configure(base, limit);
+    end
+    reset_watch = 0;
+    ack_stall_percent = 0;
+    apb_access(1, REG_CTRL, 1, data, error);
+    if (error) begin
+      fail($sformatf("round %0d: CTRL.enable = 1 completed with pslverr after a %0d-cycle hub reset", round, edges));
+      // A long reset brings the hub back for the next round.
+      hub_reset_pulse();
+      bring_up(base, limit);
+    end else begin
+      wait_walk();
+    end
+
+    // held and fresh work
+    wait_quiet($sformatf("round %0d: checks held over a %0d-cycle hub reset", round, edges));
+    for (int b = 0; b < 4; b++) begin
+      g = granule(b, 200 + round, 11);
+      mem_preset(word_of(g), make_entry(12'(b), STATE_PRIVATE));
+      expect_probe((b + round) % 4, request_in(g, KIND_WRITE, 12'(b)), outcome(make_entry(12'(b), STATE_PRIVATE), KIND_WRITE,
+                   12'(b)), $sformatf("round %0d: fresh check after a %0d-cycle hub reset", round, edges));
+    end
+    command(OP_COMMIT_ONLY, g, 5, STATE_SHARED, 1);
+    wait_ack($sformatf("round %0d: command after a %0d-cycle hub reset", round, edges));
+    expect_probe(round % 4, request_in(g, KIND_READ, 1), outcome(make_entry(5, STATE_SHARED), KIND_READ, 1),
+                 $sformatf("round %0d: change after a %0d-cycle hub reset", round, edges));
+  endtask
+
+  task automatic test_reset_min();
+    logic [51:0] base;
+    base = random_base();
+    make_pool(24, 4, 8);
+    set_traffic(10, 0, 10, 80, 80);
+    bring_up(base, 40'd12288);
+    reset_round(0, 4, 1, base, 40'd12288);
+    for (int round = 1; round < 11; round++) begin
+      reset_round(round, 2, round % 2 == 1, base, 40'd12288);
+    end
+    wait_quiet("resets at the minimum");
+    check_bank_counters();
+    apb_expect(REG_STATUS, 32'h3);
+  endtask
+
+  // R6, S6: APB ACCESS ACROSS A SHORT HUB RESET
+  // The setup edge of an APB access falls a chosen time before the end of a hub reset of a
+  // chosen number of clk edges. A write that completes with pslverr must leave the register at
+  // its reset value, one that completes without it must have written it, and a read that
+  // completes without pslverr must return the value after the reset.
+  real psel_rise_ns;
+  int apb_min_writes [3];  // completed, refused, wrong register value after
+  int apb_min_reads [3];   // completed, refused, wrong data or register value
+
+  always @(posedge apb_psel) begin
+    psel_rise_ns = $realtime;
+  end
+
+  task automatic apb_across_reset(bit write, logic [11:0] addr, logic [31:0] value, real lead_ns, int edges);
+    logic [31:0] data;
+    logic [31:0] now;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    bit error;
+    bit done;
+    real setup_ns;
+    real release_ns;
+    real phase;
+    string access;
+    string ending;
+    mask = addr == REG_BASE_LO ? 32'hFFFF_FFC0 : 32'hFFFF_FFFF;
+    access = "read of";
+    if (write) begin
+      access = "write to";
+    end
+    access = $sformatf("%s %h (setup edge %.1f ns before the end of a %0d-cycle hub reset)", access, addr, lead_ns, edges);
+    if (!write) begin
+      apb_write(addr, value);
+    end
+
+    // The access process takes the next pclk edge, so psel is first sampled one period later.
+    repeat (2) @(posedge pclk);
+    setup_ns = $realtime + 20.0;
+    #(0.5);
+    done = 0;
+    fork
+      begin
+        apb_access(write, addr, value, data, error);
+        done = 1;
+      end
+    join_none
+
+    // rst_n low for exactly `edges` rising edges of clk, released lead_ns after the setup edge
+    release_ns = setup_ns + lead_ns;
+    phase = release_ns - clk_edge_ns - $floor((release_ns - clk_edge_ns) / period_ns) * period_ns;
+    if (phase < 0.01 || phase > period_ns - 0.01) begin
+      release_ns += 0.02;
+      phase = release_ns - clk_edge_ns - $floor((release_ns - clk_edge_ns) / period_ns) * period_ns;
+    end
+    #(release_ns - phase - edges * period_ns + 0.1 - $realtime);
+    rst_n = 0;
+    hub_in_reset = 1;
+    #(release_ns - $realtime);
+    rst_n = 1;
+    hub_in_reset = 0;
+    rst_released_at = cycle;
+    while (!done) begin
+      @(posedge pclk);
+    end
+    clear_shadow();
+    if (psel_rise_ns < setup_ns - 10.01 || psel_rise_ns > setup_ns - 9.99) begin
+      fail($sformatf("bench: psel rose at %.3f ns, planned %.3f ns", psel_rise_ns, setup_ns - 10.0));
+    end
+    if (trace) begin
+      $display("trace %0d: APB %s: pslverr %0d, data %h", cycle, access, error, data);
+    end
+
+    // register after the reset
+    wait_alive();
+    apb_read(addr, now);
+    expected = write && !error ? value & mask : 32'h0;
+    if (write) begin
+      apb_min_writes[0]++;
+      apb_min_writes[1] += error;
+      apb_min_writes[2] += now != expected;
+    end else begin
+      apb_min_reads[0]++;
+      apb_min_reads[1] += error;
+      apb_min_reads[2] += (!error && data != 32'h0) || now != expected;
+    end
+    if (!write && !error && data != 32'h0) begin
+      fail($sformatf("APB %s completed without pslverr and returned %h, not the value 0 after the reset", access, data));
+    end
+    ending = "without pslverr";
+    if (error) begin
+      ending = "with pslverr";
+    end
+    if (now != expected) begin
+      fail($sformatf("APB %s of %h completed %s, then the register reads %h, expected %h", access, value, ending, now,
+                     expected));
+    end
+  endtask
+
+  task automatic test_reset_apb_min();
+    int lengths [4];
+    real lead;
+    lengths = '{2, 3, 5, 12};
+    for (int i = 0; i < 3; i++) begin
+      apb_min_writes[i] = 0;
+      apb_min_reads[i] = 0;
+    end
+    wait_alive();
+    wait_walk();
+    apb_expect(REG_CTRL, 0);
+    for (int shift = 0; shift < 3; shift++) begin
+      if (shift > 0) begin
+        // pclk moved by a third of a clk period, between accesses
+        @(posedge pclk);
+        pclk_stretch_ns = 0.37;
+        repeat (2) @(posedge pclk);
+      end
+      foreach (lengths[i]) begin
+        for (int step = 0; step <= 8; step++) begin
+          lead = 4.0 + 0.5 * step;
+          apb_across_reset(1, REG_BASE_LO, rand32() | 32'h4000_0040, lead, lengths[i]);
+          apb_across_reset(1, REG_LIMIT_LO, rand32() | 32'h0000_0001, lead, lengths[i]);
+          apb_across_reset(0, REG_BASE_LO, rand32() | 32'h4000_0040, lead, lengths[i]);
+        end
+      end
+    end
+    $display("note: writes across a short hub reset: %0d, %0d with pslverr, %0d with a wrong register value after", apb_min_writes[0],
+             apb_min_writes[1], apb_min_writes[2]);
+    $display("note: reads across a short hub reset: %0d, %0d with pslverr, %0d with wrong data", apb_min_reads[0], apb_min_reads[1],
+             apb_min_reads[2]);
+    wait_walk();
+    apb_expect(REG_STATUS, 32'h2);
+  endtask
+
+  // R2: EVERY WAITER OF A BANK ON ONE GRANULE
+  // With the granule's table read held, a bank takes its 512 waiters and fills the CHK_CREDITS
+  // places of its input buffer, and each requester port fills its two-entry buffer.
+  localparam int BANK_WAITERS = 512;
+  localparam int PORT_PLACES = 2;
+
+  int flood_stop;
+
+  task automatic flood(int port, logic [39:0] gn);
+    int tag;
+    while (cycle < flood_stop) begin
+      if (port_queue[port].size() < 4) begin
+        send(port, request_in(gn, 2'(urange(0, 2)), 12'(port)), tag);
+      end else begin
+        @(posedge clk);
+      end
+    end
+  endtask
+
+  task automatic test_waiters_512();
+    logic [39:0] g;
+    logic [31:0] hits_before;
+    logic [31:0] misses_before;
+    logic [31:0] hits_held;
+    logic [31:0] misses_held;
+    int bank;
+    int taken;
+    int expected;
+    int answered_before;
+    int accepted_before;
+    set_traffic(0, 0, 2, 8, 100);
+    bring_up(random_base(), 40'h10_0000_0000);
+    bank = int'(urange(0, 3));
+    g = granule(bank, 77, 4321);
+    mem_preset(word_of(g), make_entry(12'(bank), STATE_PRIVATE));
+    bank_counts(bank, hits_before, misses_before);
+    answered_before = answered_count[0] + answered_count[1] + answered_count[2] + answered_count[3];
+    accepted_before = total_accepted();
+
+    // flood with the read held
+    held_lines[line_of(g)] = 1;
+    flood_stop = NEVER;
+    fork
+      flood(0, g);
+      flood(1, g);
+      flood(2, g);
+      flood(3, g);
+    join_none
+    wait_admission_stall(taken);
+    flood_stop = cycle;
+    expected = BANK_WAITERS + CHK_CREDITS + 4 * PORT_PLACES;
+    $display("note: %0d checks of one granule of bank %0d taken with its table read held", taken, bank);
+    if (taken != expected) begin
+      fail($sformatf("%0d checks of one granule taken with its table read held, expected %0d (%0d waiters, %0d in the bank's input buffer, %0d in each port buffer)",
+                     taken, expected, BANK_WAITERS, CHK_CREDITS, PORT_PLACES));
+    end
+    bank_counts(bank, hits_held, misses_held);
+    if (misses_held - misses_before != BANK_WAITERS || hits_held != hits_before) begin
+      fail($sformatf("bank %0d counted %0d misses and %0d hits with the read held, expected %0d misses, one for each waiter",
+                     bank, misses_held - misses_before, hits_held - hits_before, BANK_WAITERS));
+    end
+    if (line_reads[line_of(g)] != 1) begin
+      fail($sformatf("granule %h was read %0d times for one list of waiters", g, line_reads[line_of(g)]));
+    end
+
+    // release and answer every check once
+    held_lines.delete();
+    wait_quiet("waiters of one granule");
+    if (answered_count[0] + answered_count[1] + answered_count[2] + answered_count[3] - answered_before
+        != total_accepted() - accepted_before) begin
+      fail($sformatf("%0d responses for %0d checks of one granule", answered_count[0] + answered_count[1] + answered_count[2]
+                     + answered_count[3] - answered_before, total_accepted() - accepted_before));
+    end
+    if (line_reads[line_of(g)] != 1) begin
+      fail($sformatf("granule %h was read %0d times for one list of waiters", g, line_reads[line_of(g)]));
+    end
+    check_bank_counters();
+    check_error_counters();
+  endtask
+
   // VECTORS FROM THE REFERENCE MODEL
   typedef struct {
     int index;
@@ -2751,6 +3175,9 @@ module ocu_hub_tb;
       "reset_apb": selected = RUN_RESET_APB;
       "config": selected = RUN_CONFIG;
       "vectors": selected = RUN_VECTORS;
+      "reset_min": selected = RUN_RESET_MIN;
+      "reset_apb_min": selected = RUN_RESET_APB_MIN;
+      "waiters_512": selected = RUN_WAITERS;
       default: begin
         fail($sformatf("unknown test %s", test));
         finish_run();
@@ -2890,6 +3317,42 @@ module ocu_hub_tb;
     case (selected)
       RUN_VECTORS: begin
         test_vectors();
+        finish_run();
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  initial begin
+    wait (selected == RUN_RESET_MIN);
+    case (selected)
+      RUN_RESET_MIN: begin
+        test_reset_min();
+        finish_run();
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  initial begin
+    wait (selected == RUN_RESET_APB_MIN);
+    case (selected)
+      RUN_RESET_APB_MIN: begin
+        test_reset_apb_min();
+        finish_run();
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  initial begin
+    wait (selected == RUN_WAITERS);
+    case (selected)
+      RUN_WAITERS: begin
+        test_waiters_512();
         finish_run();
       end
       default: begin
