@@ -185,6 +185,7 @@ module ocu_hub
   logic                        fetch_axi_arvalid;
   logic                        fetch_axi_rready;
   logic                        fetch_sec_cmd_ready;
+  logic                        fetch_sec_ack_valid;
 
   // The top's own chains are joined at scan insertion.
   logic [TOP_CHAINS-1:0]       top_scan_in_unused;
@@ -563,7 +564,7 @@ module ocu_hub
     .sec_cmd_valid (sec_cmd_valid),
     .sec_cmd_ready (fetch_sec_cmd_ready),
     .sec_cmd_data  (sec_cmd_data),
-    .sec_ack_valid (sec_ack_valid),
+    .sec_ack_valid (fetch_sec_ack_valid),
     .sec_ack_ready (sec_ack_ready),
     .sec_ack_data  (sec_ack_data),
     .idle          (fetch_idle),
@@ -578,6 +579,7 @@ module ocu_hub
   assign axi_arvalid = fetch_axi_arvalid & rst_gate_n;
   assign axi_rready = fetch_axi_rready & rst_gate_n;
   assign sec_cmd_ready = fetch_sec_cmd_ready & rst_gate_n;
+  assign sec_ack_valid = fetch_sec_ack_valid & rst_gate_n;
 
   // TOP SCAN CHAINS
   assign top_scan_in_unused = scan_in[HUB_CHAINS-1:4*BANK_CHAINS+FETCH_CHAINS];

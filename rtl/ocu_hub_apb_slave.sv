@@ -61,9 +61,12 @@ module ocu_hub_apb_slave (
 
   // A new request waits for the previous acknowledge to fall.
   assign start = apb_psel & settle_q[1] & ~request_q & ~pready_q & ~acknowledge_sync;
-  assign done = request_q & alive_sync & acknowledge_sync;
+  assign done = request_q & acknowledge_sync;
 
   // HANDSHAKE AND COMPLETION
+  // A raised request always waits for its acknowledge. Alive is sampled at the same pclk edge as
+  // the acknowledge, and it is then low only if the hub answered without serving the request or
+  // was reset after serving it, so the access completes with pslverr.
   always_ff @(posedge pclk) begin
     if (!prst_n) begin
       request_q <= 1'b0;
@@ -74,14 +77,10 @@ module ocu_hub_apb_slave (
       pslverr_q <= 1'b1;
     end else if (start) begin
       request_q <= 1'b1;
-    end else if (request_q && !alive_sync) begin
-      request_q <= 1'b0;
-      pready_q <= 1'b1;
-      pslverr_q <= 1'b1;
     end else if (done) begin
       request_q <= 1'b0;
       pready_q <= 1'b1;
-      pslverr_q <= error_async;
+      pslverr_q <= error_async | ~alive_sync;
     end else if (apb_penable) begin
       pready_q <= 1'b0;
       pslverr_q <= 1'b0;

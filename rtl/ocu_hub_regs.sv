@@ -47,7 +47,6 @@ module ocu_hub_regs
   localparam logic [31:0] ID_VALUE = 32'h0c40_0100;
 
   logic                 request_sync;
-  logic [1:0]           settle_q;
   logic                 alive_q;
   logic                 busy_q;
   logic                 acknowledge_q;
@@ -57,6 +56,7 @@ module ocu_hub_regs
   logic [31:0]          read_data_q;
   logic                 error_q;
   logic                 start;
+  logic                 decline;
 
   logic                 enable_q;
   logic                 walk_q;
@@ -82,37 +82,34 @@ module ocu_hub_regs
   logic [3:0][31:0]     bank_misses;
 
   // HANDSHAKE
+  // The request synchroniser and the acknowledge are outside the hub reset, so the four phases
+  // keep their order through it and a request that meets the reset is still answered.
   ocu_sync u_request_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .in_async (request_async),
     .out_sync (request_sync)
   );
 
-  // The request synchroniser restarts from zero after a hub reset, so its output counts only
-  // once the second stage holds a sampled value.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      settle_q <= 2'b00;
-    end else begin
-      settle_q <= {settle_q[0], 1'b1};
-    end
-  end
-
-  // Alive rises only once the request is seen low, and a request raised before a hub reset is
-  // therefore never served.
+  // Alive falls with a hub reset and rises once the request is seen low with no acknowledge
+  // outstanding, so a request raised before the reset is never served. Until then each request
+  // is acknowledged unserved, and the APB side, which samples alive low with that acknowledge,
+  // completes it with pslverr.
   assign start = alive_q & request_sync & ~busy_q & ~acknowledge_q;
+  assign decline = ~alive_q & request_sync & ~acknowledge_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alive_q <= 1'b0;
       busy_q <= 1'b0;
-      acknowledge_q <= 1'b0;
     end else begin
-      alive_q <= alive_q | (settle_q[1] & ~request_sync);
+      alive_q <= alive_q | (~request_sync & ~acknowledge_q);
       busy_q <= start;
-      acknowledge_q <= busy_q | (acknowledge_q & request_sync);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    acknowledge_q <= busy_q | decline | (acknowledge_q & request_sync);
   end
 
   // HELD ACCESS, CAPTURED IN THIS DOMAIN
@@ -189,14 +186,10 @@ module ocu_hub_regs
   assign enable_rise = commit & (address_q == ADDR_CTRL) & write_data_q[0] & ~enable_q;
 
   // ACCESS RESULT
-  // The error resets to 1, because the APB side can still see an acknowledge
-  // of an access that a hub reset has just cleared: the access then completes
-  // with pslverr instead of with cleared read data.
+  // Not reset, because the APB side may still take it on an acknowledge raised before a hub
+  // reset. It changes only when the next request is served.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_data_q <= 32'd0;
-      error_q <= 1'b1;
-    end else if (busy_q) begin
+    if (busy_q) begin
       read_data_q <= read_value;
       error_q <= refused;
     end
