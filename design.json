@@ -85,10 +85,7 @@
       "+test=reset_hub +seed=3",
       "+test=reset_apb +seed=4",
       "+test=config",
-      "+test=vectors",
-      "+test=reset_min +seed=5",
-      "+test=reset_apb_min",
-      "+test=waiters_512"
+      "+test=vectors"
     ],
     "timescale": "1ns/1ps"
   },

@@ -36,10 +36,11 @@ made yet.
        and cannot stall, so the check is dropped or an entry is overwritten.
      - high
      - Admission holds a check in B0 unless the free pending entries and the free
-       waiters of each SRAM exceed the checks in flight. A join writes the SRAM
-       that the drain does not read. A per-bank miss queue holds entries while the
+       waiters of each SRAM exceed the checks in flight, or, with the drain
+       holding no list and no fill or install in B1, the free waiters of both
+       SRAMs together do. A join writes the SRAM that the drain does not read. A per-bank miss queue holds entries while the
        tracker is full.
-     - ``+test=capacity`` (every pending entry of every bank in use, 511 waiters
+     - ``+test=capacity`` (every pending entry of every bank in use, 512 waiters
        on one granule, full tracker)
    * - R3
      - A drain of several waiters runs while hits reach B3 every cycle. Drain

@@ -243,7 +243,10 @@ plan as written, and the specification must state them.
 Note also that with admission needing a margin in each waiter memory, a join
 always finds a free waiter in the memory that the drain is not reading. The
 pipeline model checks this, so the plan's rule that the drain skips a cycle for
-a join is never used and need not be built.
+a join is never used and need not be built. The RTL also admits a check on the
+two memories' margin together while the drain holds no list and no fill or
+install is in B1; the model keeps the per-memory rule and does not check that
+term, which the bench's full waiter store reaches.
 
 Variants and counterexamples
 ----------------------------

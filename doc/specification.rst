@@ -371,8 +371,15 @@ A check is issued only when all of these hold:
 
 * a response credit is free after the one that the drain takes in this cycle,
 * the free pending entries number more than the checks and blocks in B1 and B2,
-* each waiter SRAM has more free waiters than the checks in B1 and B2,
+* each waiter SRAM has more free waiters than the checks in B1 and B2, or the
+  drain has no list to read, no fill or install is in B1, and the two SRAMs
+  together have more free waiters than the checks in B1 and B2,
 * the two SRAM rules allow it, and no walk is running.
+
+The second waiter rule lets a bank use its last free waiter, so it holds exactly
+512 waiting checks. The drain gets a list only from a fill or an install in B2,
+so under that rule it reads nothing until the check has joined, and the join
+takes the SRAM with more free rows.
 
 Otherwise the check stays in B0, and the input buffer fills and stops returning
 ``chk_credit``. A block must also find a free pending entry beyond those that the
@@ -440,9 +447,9 @@ or join another granule's list.
 
 Each waiter SRAM has a free-list bitmap in flops with its next free index held in
 a register. A join writes the SRAM that the drain does not read in that cycle, and
-the SRAM with more free rows when the drain is idle. Admission keeps a free waiter
-in each SRAM for each check in flight, and the drain does not give way to a join. A
-waiter is freed as the drain reads it.
+the SRAM with more free rows when the drain is idle. Admission leaves a free
+waiter for each check in flight in the SRAM that its join will write, and the
+drain does not give way to a join. A waiter is freed as the drain reads it.
 
 At a block the entry's join list moves to the drain list and later joins start a
 new, empty list. A bank holds at most one blocked entry, because fetch-and-commit

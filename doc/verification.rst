@@ -173,7 +173,7 @@ These hold in every run.
 Runs
 ----
 
-A run's name is its plusargs. Together the fifteen runs take about 10 s of
+A run's name is its plusargs. Together the twelve runs take about 10 s of
 simulation on the RTL, with the load of the machine. The scenarios that a run
 names are described in Directed scenarios below.
 
@@ -226,7 +226,7 @@ names are described in Directed scenarios below.
        held: exactly 64 reads outstanding and exactly ``PEND_DEPTH`` (33)
        misses counted in each bank, then each line read once and every check
        answered after the release. A drain of one list while another list of
-       the same bank grows.
+       the same bank grows. Then the scenario full waiter store.
      - R2, S2
    * - ``+test=changes``
      - Write-and-commit while a fetch of its granule is held; no table write
@@ -255,13 +255,14 @@ names are described in Directed scenarios below.
        through the reset and into the first cycle after it, and an APB access is
        made during the reset and in the first cycle after it. The hub is then
        configured again and the traffic goes on. Then the scenarios resets in a
-       drain and resets under an APB access.
+       drain, resets under an APB access and resets at the minimum.
      - R6, S6
    * - ``+test=reset_apb +seed=4``
      - ``presetn`` alone asserted twice in random traffic, once during a read
        and once during a write. The first access after the release must complete
        without ``pslverr``. The registers keep their values, and checks go on
-       during the reset. Then the scenario test mode.
+       during the reset. Then the scenarios test mode and APB accesses across
+       short hub resets.
      - R6
    * - ``+test=config``
      - Register map (unlisted address, read-only registers, ``paddr[1:0]``,
@@ -274,36 +275,6 @@ names are described in Directed scenarios below.
    * - ``+test=vectors``
      - Executes the reference model's vector files below.
      - the model's cases
-   * - ``+test=reset_min +seed=5``
-     - ``rst_n`` low at exactly two ``clk`` edges (falling 0.1 ns after an
-       edge, rising 2.25 ns later) at ten points of traffic on all four ports
-       with ``rsp_ready`` high, every second time with a command in flight and
-       otherwise with the security port idle; a first round holds it for four
-       edges. From the release until the next enable no ``req_ready``,
-       ``sec_cmd_ready`` or AXI valid may be high, no ``l2sN_rsp_valid`` from
-       the fourth edge of the reset and no ``sec_ack_valid`` from the sixth.
-       ``STATUS`` must read idle (0x2) within 400 cycles of the release, the
-       enable must complete without ``pslverr``, the held checks are answered,
-       and a fresh check in each bank and a commit-only must then be right.
-     - R6
-   * - ``+test=reset_apb_min``
-     - With the hub disabled and idle, an APB write to ``TABLE_BASE_LO`` and
-       one to ``TABLE_LIMIT_LO``, and a read of ``TABLE_BASE_LO`` after a write
-       of a value other than 0, each with its setup edge 4.0 to 8.0 ns in steps
-       of 0.5 ns before the end of a hub reset of 2, 3, 5 and 12 ``clk`` edges,
-       at three phases of ``pclk`` to ``clk`` (one low phase stretched by
-       0.37 ns between accesses). A write that completes with ``pslverr`` must
-       leave the reset value 0, one that completes without it the written
-       value, and a read that completes without ``pslverr`` must return 0.
-     - R6, S6
-   * - ``+test=waiters_512``
-     - All four ports offer a check of one granule every cycle while its table
-       read is held. Exactly 524 checks must be taken before admission stops
-       (the bank's 512 waiters, ``CHK_CREDITS`` (4) in its input buffer and two
-       in each port buffer), and the bank must count 512 misses. After the
-       release every check is answered once and the line is read once.
-     - R2
-
 The review table in Design review names these runs for each fault. R9 to R11
 are covered by timing, utilization and routing checks, not by the testbench.
 
@@ -420,12 +391,44 @@ to need an exact test, and most of them are repeated in every bank.
        the hub is alive again, so that no request is served after the reset.
        Checks in every bank are then answered from the table.
      - R6, hub alive
+   * - resets at the minimum
+     - ``reset_hub``
+     - ``rst_n`` low at exactly two ``clk`` edges (falling 0.1 ns after an
+       edge, rising 2.25 ns later) at ten points of traffic on all four ports
+       with ``rsp_ready`` high, every second time with a command in flight and
+       otherwise with the security port idle; a first round holds it for four
+       edges. From the release until the next enable no ``req_ready``,
+       ``sec_cmd_ready`` or AXI valid may be high, no ``l2sN_rsp_valid`` from
+       the fourth edge of the reset and no ``sec_ack_valid`` from the sixth.
+       ``STATUS`` must read idle (0x2) within 400 cycles of the release, the
+       enable must complete without ``pslverr``, the held checks are answered,
+       and a fresh check in each bank and a commit-only must then be right.
+     - R6
+   * - APB accesses across short hub resets
+     - ``reset_apb``
+     - With the hub disabled and idle, an APB write to ``TABLE_BASE_LO`` and
+       one to ``TABLE_LIMIT_LO``, and a read of ``TABLE_BASE_LO`` after a write
+       of a value other than 0, each with its setup edge 4.0 to 8.0 ns in steps
+       of 0.5 ns before the end of a hub reset of 2, 3, 5 and 12 ``clk`` edges,
+       at three phases of ``pclk`` to ``clk`` (one low phase stretched by
+       0.37 ns between accesses). A write that completes with ``pslverr`` must
+       leave the reset value 0, one that completes without it the written
+       value, and a read that completes without ``pslverr`` must return 0.
+     - R6, S6
    * - test mode
      - ``reset_apb``
      - ``test_mode`` set, a hub reset and a reset of both domains. The APB side
        and the hub must come up from their pins, the hub must answer checks and
        a command, and ``STATUS`` must read idle and enabled.
      - reset bypass
+   * - full waiter store
+     - ``capacity``
+     - All four ports offer a check of one granule every cycle while its table
+       read is held. Exactly 524 checks must be taken before admission stops
+       (the bank's 512 waiters, ``CHK_CREDITS`` (4) in its input buffer and two
+       in each port buffer), and the bank must count 512 misses. After the
+       release every check is answered once and the line is read once.
+     - R2
 
 Protocol model counterexamples
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

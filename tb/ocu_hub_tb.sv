@@ -3245,6 +3245,8 @@ module ocu_hub_tb;
     case (selected)
       RUN_CAPACITY: begin
         test_capacity();
+        reset_both();
+        test_waiters_512();
         finish_run();
       end
       default: begin
@@ -3281,6 +3283,8 @@ module ocu_hub_tb;
     case (selected)
       RUN_RESET_HUB: begin
         test_reset_hub();
+        reset_both();
+        test_reset_min();
         finish_run();
       end
       default: begin
@@ -3293,6 +3297,8 @@ module ocu_hub_tb;
     case (selected)
       RUN_RESET_APB: begin
         test_reset_apb();
+        reset_both();
+        test_reset_apb_min();
         finish_run();
       end
       default: begin
