@@ -141,8 +141,8 @@ if {$sdc_mode eq "shift"} {
 
 # CLOCK CROSSINGS
 # The APB slave and the register file meet only through the four-phase
-# handshake. Request and acknowledge pass two-flop synchronisers, and the
-# address, data, error and alive levels are held stable while they cross. The
+# handshake. Request, acknowledge and alive pass two-flop synchronisers, and the
+# address, data and error levels are held stable while they cross. The
 # bound keeps each crossing within one hub clock period, and hold has no
 # meaning on them.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]

@@ -86,15 +86,20 @@ Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
-enters a two-flop synchroniser in the top, whose output resets the top's
-registers synchronously. The hub reset reaches each partition through one
-register in the top and another at the partition's pin, so the partitions
-enter and leave reset two ``clk`` cycles after the top. A second output of the
-``rst_n`` synchroniser clears asynchronously and holds ``l2sN_req_ready``,
-``sec_cmd_ready`` and the AXI valids and readys low from the moment ``rst_n``
-falls until the release.
+enters a two-flop synchroniser in the top. The hub reset reaches each partition
+from the synchroniser's second stage through one register in the top and
+another at the partition's pin, so the partitions enter reset two ``clk``
+cycles after the synchroniser. The top's own registers are reset from the same
+synchroniser held two cycles longer, so the top covers every edge at which a
+partition is in reset, and the top and the partitions leave reset at the same
+edge, the fifth after ``rst_n`` releases. A second output of the ``rst_n``
+synchroniser clears asynchronously and holds ``l2sN_req_ready``,
+``sec_cmd_ready``, ``sec_ack_valid`` and the AXI valids and readys low from the
+moment ``rst_n`` falls until the fourth edge after the release.
+``axi_rready`` and ``axi_bready`` rise after the fifth edge.
 
-Every register but the synchronisers resets synchronously, because ASAP7 scan
+Every register but the synchronisers, the register file's request synchroniser
+and acknowledge, and its access result resets synchronously, because ASAP7 scan
 flops have no reset pin. ``rst_n`` must therefore stay low for at least two
 ``clk`` cycles with ``clk`` running, and ``presetn`` for two ``pclk`` cycles with
 ``pclk`` running.
@@ -108,8 +113,11 @@ flops have no reset pin. ``rst_n`` must therefore stay low for at least two
      - Every ``clk`` register is reset, and ``CTRL.enable``, ``TABLE_BASE``,
        ``TABLE_LIMIT`` and the counters return to 0. Checks, fetches, commands
        and AXI transactions in flight are dropped without a response. The APB
-       slave keeps running and completes every access with ``pslverr`` until
-       the hub is alive again, a few ``clk`` cycles after the release. The banks
+       slave keeps running and completes every access that the hub has not
+       served with ``pslverr`` until the hub is alive again. The hub serves
+       requests from the sixth ``clk`` edge after the release, and an access in
+       progress across the reset is followed by served accesses at most 6
+       ``pclk`` and 7 ``clk`` cycles after the release. The banks
        then run their clearing walk, and the requester and security ports stay
        closed until software sets ``CTRL.enable``.
    * - ``presetn`` alone

@@ -417,20 +417,26 @@ Reset at the ports
    * - when
      - what the ports do
    * - ``rst_n`` asserts
-     - ``l2sN_req_ready``, ``sec_cmd_ready``, ``axi_arvalid``, ``axi_awvalid``,
-       ``axi_wvalid``, ``axi_rready`` and ``axi_bready`` fall at once.
-       ``l2sN_rsp_valid`` falls within three ``clk`` edges and ``sec_ack_valid``
-       within five. A response taken in those cycles is a correct answer to its
-       check. APB accesses complete with ``pslverr``.
+     - ``l2sN_req_ready``, ``sec_cmd_ready``, ``sec_ack_valid``, ``axi_arvalid``,
+       ``axi_awvalid``, ``axi_wvalid``, ``axi_rready`` and ``axi_bready`` fall
+       at once. ``l2sN_rsp_valid`` falls within three ``clk`` edges, and a
+       response taken in those cycles is a correct answer to its check. An APB
+       access that the hub has not yet served completes with ``pslverr``.
    * - during the hub reset
      - No port takes a transfer. Checks, commands and AXI transactions in flight
        are dropped without a response.
    * - after ``rst_n`` releases
-     - All valids are low. ``CTRL.enable`` is 0, so the requester ports and the
+     - All valids are low, except that after a reset of two ``clk`` cycles
+       ``l2sN_rsp_valid`` can stand until the first edge after the release (the
+       third of the reset). The hub leaves reset at the fifth ``clk`` edge after
+       the release. ``CTRL.enable`` is 0, so the requester ports and the
        security port stay closed until software enables the hub. ``axi_rready``
-       and ``axi_bready`` rise a few cycles after the release. APB accesses keep
-       completing with ``pslverr`` until the hub is alive, a few ``clk`` cycles
-       after the release.
+       and ``axi_bready`` rise after the fifth edge. The hub serves APB requests
+       from the sixth edge. An access whose setup edge comes 6 ``clk`` and
+       3 ``pclk`` cycles or more after the release is served. An access in
+       progress across the reset completes with ``pslverr``, and accesses are
+       served again at most 6 ``pclk`` and 7 ``clk`` cycles after the
+       release.
    * - ``presetn`` asserts
      - The APB access in progress is abandoned. A write in it may or may not have
        taken effect. The ``clk`` ports are not affected.
@@ -488,12 +494,13 @@ A check during the clearing walk
   walk of its bank has ended.
 
 APB access across a hub reset
-  An access that starts while the hub is in reset completes at once with
-  ``pslverr``. One that is waiting for the hub when it falls into reset drops its
-  request and completes with ``pslverr``. A request that the hub serves after its
-  reset is always a fresh one, and an access that completes with ``pslverr`` has
-  changed nothing. An access that completed before the reset has taken effect,
-  and the reset then returns the registers to their reset values.
+  An access that starts while the APB side sees the hub in reset completes at
+  once with ``pslverr``. One that is waiting for the hub when it falls into
+  reset is answered without being served and completes with ``pslverr``. A
+  request that the hub serves after its reset is always a fresh one, and an
+  access that completes with ``pslverr`` has changed nothing. An access that
+  the hub served before the reset has taken effect, even if it completes after
+  the reset, and the reset then returns the registers to their reset values.
 
 Two security commands
   One command is in the hub at a time. The second is taken only after the first's

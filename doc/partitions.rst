@@ -310,22 +310,30 @@ Resets
   asserts and releases on ``clk`` edges (two flops, no asynchronous input) and
   is the only reset used at D inputs. ``rst_gate_n`` asserts at once
   (asynchronous clear) and releases on a ``clk`` edge; it only gates
-  ``l2sN_req_ready``, ``sec_cmd_ready`` and the AXI valids and readys low at
-  the top's outputs.
+  ``l2sN_req_ready``, ``sec_cmd_ready``, ``sec_ack_valid`` and the AXI valids
+  and readys low at the top's outputs.
+* The partitions' reset leaves the synchroniser after its second stage. The
+  top's ``rst_sync_n`` and ``rst_gate_n`` release two ``clk`` cycles later, so
+  the top is in reset whenever a partition is and leaves it at the same edge.
 * ``test_mode`` bypasses both synchronisers so that scan controls the resets.
-* ``rst_sync_n`` is registered once in the top for each partition and once more
-  at the partition's pin.
+* The partitions' reset is registered once in the top for each partition and
+  once more at the partition's pin.
 * ``presetn`` has the same two-signal synchroniser in the ``pclk`` domain.
-* Every register of the hub, but the synchronisers, resets synchronously.
+* Every register of the hub resets synchronously, but the synchronisers and the
+  register file's request synchroniser, acknowledge and access result.
 
-Hub reset seen from the APB side. The top's ``clk`` side holds ``hub_alive``
-low during a hub reset, and after it only once it has seen the APB request of
-the four-phase handshake low. The ``pclk`` side synchronises ``hub_alive``.
-An APB access that starts while it is low completes at once with
-``pslverr``, and one that is waiting for the hub when it falls drops its
-request and completes with ``pslverr``. A request that the hub sees after its
-reset is therefore always a fresh one, and a write that completes with
-``pslverr`` has changed nothing.
+Hub reset seen from the APB side. A hub reset clears ``hub_alive``, and the
+top's ``clk`` side raises it again only once it sees the APB request of the
+four-phase handshake low with no acknowledge outstanding. The request
+synchroniser and the acknowledge are outside the hub reset, and while
+``hub_alive`` is low every request is acknowledged without being served. The
+``pclk`` side synchronises ``hub_alive``. An APB access that starts while it
+is low completes at once with ``pslverr``. A raised request always completes
+on its acknowledge, with ``pslverr`` when ``hub_alive`` reads low at the same
+edge. A request that the hub serves after its reset is therefore always a
+fresh one, and an access that completes with ``pslverr`` has changed nothing.
+The access result is not reset, so the data and error that the APB side takes
+stay stable across a hub reset.
 
 Enable and the clearing walk
 ----------------------------

@@ -670,12 +670,17 @@ Resets
 ``rst_n`` and ``presetn`` each enter a reset synchroniser (``ocu_reset_sync``).
 Its ``rst_sync_n`` asserts and releases on clock edges and is the only reset used
 at D inputs. Its ``rst_gate_n`` asserts at once and releases on an edge, and only
-gates ``l2sN_req_ready``, ``sec_cmd_ready`` and the AXI valids and readys low at
-the top's outputs. ``rst_sync_n`` is registered once in the top for each partition
-and again at the partition's pin. All registers but the synchronisers reset
-synchronously, because ASAP7 scan flops have no reset pin. Every ready and valid
-comes from a register reset with the logic behind it and rises only after that
-logic has left reset.
+gates ``l2sN_req_ready``, ``sec_cmd_ready``, ``sec_ack_valid`` and the AXI valids
+and readys low at the top's outputs. The partitions' reset leaves the hub
+synchroniser after its second stage and is registered once in the top for each
+partition and again at the partition's pin. The top's ``rst_sync_n`` and
+``rst_gate_n`` are held two ``clk`` cycles longer (``HOLD``), so the top is in
+reset at every edge at which a partition is, and both leave reset at the same
+edge, the fifth after ``rst_n`` releases. The output gate opens after the fourth.
+All registers but the synchronisers, the register file's request synchroniser
+and acknowledge, and its access result reset synchronously, because ASAP7 scan
+flops have no reset pin. Every ready and valid comes from a register reset with
+the logic behind it and rises only after that logic has left reset.
 
 .. list-table::
    :header-rows: 1
@@ -697,9 +702,15 @@ logic has left reset.
    * - both
      - as ``rst_n`` alone, with the APB slave reset as well
 
-The hub side holds ``hub_alive`` low during a hub reset. It raises it once its
-request synchroniser has settled and it sees the APB request low. A request that
-the hub serves after a reset is therefore always a fresh one. Partition boundaries,
+The hub side clears ``hub_alive`` with a hub reset. Its request synchroniser and
+acknowledge are outside that reset, so the four phases keep their order through
+it. While ``hub_alive`` is low the hub acknowledges each request without serving
+it, and it raises ``hub_alive`` once it sees the request low with no acknowledge
+outstanding. The APB slave completes every raised request on its acknowledge,
+with ``pslverr`` when the synchronised ``hub_alive`` is low at the same edge. A
+request that the hub serves after a reset is therefore always a fresh one, and an
+access that completes with ``pslverr`` has changed nothing, whatever the clock
+periods and phases and with ``pclk`` stopped between accesses. Partition boundaries,
 Resets, gives the full rule. After ``presetn`` the APB slave waits two ``pclk``
 cycles for its own synchronisers to settle before it starts an access.
 
