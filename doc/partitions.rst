@@ -188,8 +188,8 @@ which the bank sent them.
 ``CHK_CREDITS`` credits only once its clearing walk has ended. Checks that
 arrive during a later walk wait in the input buffer until it ends. A check
 that moves on from the input buffer to B0 at once returns its ``chk_credit``
-two cycles after its ``chk_valid``, and a hit's ``rsp_valid`` follows four
-cycles after its ``chk_valid``.
+two cycles after its ``chk_valid``, and such a hit's ``rsp_valid`` follows
+four cycles after its ``chk_valid`` when the bank's response queue is empty.
 
 Fill channel. Fetch-and-commit sends one fill and then waits for ``fill_done``
 before it sends the next fill to the same bank. The bank pulses ``fill_done``
@@ -215,8 +215,9 @@ before it sends the next. The operations are:
 * ``CHG_RELEASE``: clears the blocked bit and installs nothing. If waiters
   joined after the block, the entry becomes a queued fetch and a fresh table
   read answers them; otherwise the entry is freed. Used for an invalidate and
-  after a table write error. ``chg_ack`` follows 5 cycles after the release's
-``chg_valid``.
+  after a table write error. ``chg_ack`` follows 4 cycles after the release's
+``chg_valid``, or 5 when a fill, block or install in B2 closes B0 for that
+cycle.
 
 Fetch-and-commit (``ocu_fetch``)
 --------------------------------
