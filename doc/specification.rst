@@ -1479,9 +1479,11 @@ repair cells (1,365 port buffers, 677 buffers kept from global placement and
 Outlines at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen as it stands at commit ``1368c58``. A later change to
-``rtl/`` needs a reason from a report, a review or a failing test, and its
-commit names that reason. The outlines below follow from 56% utilization in both
+The RTL was frozen at commit ``1368c58``. A later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, and its commit names that
+reason. The changes since then (the resets at the top, the bank's admission
+rule) moved the synthesized bank by 32 cells and leave the outlines as they
+are. The outlines below follow from 56% utilization in both
 partitions at that RTL (``scripts/check_floorplan.py`` on the placed databases)
 and are fixed with it.
 

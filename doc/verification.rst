@@ -535,28 +535,35 @@ checks stay on.
 Results
 -------
 
-All twelve runs pass on the RTL of commit ``1368c58`` (the CI run of a clean
-checkout of that commit). The scenario resets under an APB access first failed
-on the RTL before it, with the same six misses for every seed tried (1 to 12):
-when ``rst_n`` asserted 28 to 45.5 ns after the setup cycle of an access that
-completes about 60 ns after it, a read of ``ID`` completed without ``pslverr``
-and returned 0, and a write of ``ID`` completed without ``pslverr``. The access
-had been served and its acknowledge was on its way through the APB side's
-synchroniser, while the hub reset had already cleared the read data and the
-refusal behind it. The access result's error bit now resets to 1, so such an
-access completes with ``pslverr``, and the scenario passes.
+All twelve runs pass on the RTL of commit ``c956522`` (``signoff run
+signoff/ocu_hub.toml --only lock,design,bench,coverage,mutants`` on a working
+copy of that commit); together they took 10.7 s of simulation.
 
-The runs ``reset_min``, ``reset_apb_min`` and ``waiters_512`` were written
-against a two-cycle hub reset, APB accesses across it and a full waiter store.
-They fail on the RTL that this bench was committed with and stand on the
-pending list with their figures.
+Three scenarios were written against faults and failed before the RTL was
+mended (``d0792d0`` for the top, ``364661d`` for the bank):
 
-Before this scenario was added, 112 further runs passed: ``random``,
+* resets at the minimum, with 55 errors: responses with the tags of dropped
+  checks five edges after the release, ``sec_cmd_ready`` and ``axi_arvalid``
+  three edges after it, ``STATUS`` at 0x4 for 1,227 to 1,261 cycles and the
+  enable refused after every two-cycle reset. The round of four edges passed.
+* APB accesses across short hub resets: 121 of 216 writes completed with
+  ``pslverr`` and still changed their register (setup edge 5.0 to 7.5 ns before
+  the release).
+* full waiter store: 523 checks taken and 511 misses counted.
+
+On the mended RTL no write of that sweep completes with ``pslverr``, since the
+hub serves each request after its reset, so the sweep no longer reaches a
+refused write. The scenario resets under an APB access still does. The
+scenario resets under an APB access failed earlier on the RTL before
+``1368c58``, with the same six misses for every seed tried (1 to 12): an access
+served just before ``rst_n`` completed without ``pslverr`` with cleared read
+data.
+
+Before that scenario was added, 112 further runs passed: ``random``,
 ``reset_hub`` and ``reset_apb`` with seeds 1 to 20, ``random +stall=60`` with
 seeds 1 to 10, and ``drain``, ``races``, ``capacity``, ``changes``, ``errors``,
 ``config`` and ``workload`` with seeds 1 to 6. The bench builds in about a
-minute on four threads. Simulation times vary with the load of the machine, and
-together the twelve runs took 7.7 s in the bench check.
+minute on four threads. Simulation times vary with the load of the machine.
 
 .. list-table::
    :header-rows: 1
@@ -566,37 +573,38 @@ together the twelve runs took 7.7 s in the bench check.
      - simulation time
    * - ``test=workload``
      - pass, 400.00 checks per 100 cycles, hit latency 7 cycles
-     - 0.5 s
+     - 0.4 s
    * - ``test=random,seed=1``
-     - pass, 17,767 checks, 65 commands, 131 responses inside change windows
-     - 0.7 s
+     - pass, 17,767 checks, 65 commands
+     - 0.5 s
    * - ``test=random,seed=2,stall=50``
      - pass, 471 reads and 2 writes with errors
      - 0.5 s
    * - ``test=drain``
      - pass
-     - 0.2 s
+     - 0.1 s
    * - ``test=races``
-     - pass, 2,315 checks, 196 commands
-     - 1.5 s
+     - pass, 2,763 checks, 308 commands
+     - 0.9 s
    * - ``test=capacity``
-     - pass, 523 checks of one granule taken, 64 reads outstanding
-     - 0.3 s
+     - pass, 524 checks of one granule taken with its read held
+     - 0.2 s
    * - ``test=changes``
-     - pass, 41 commands, 49 responses inside change windows
-     - 0.4 s
+     - pass, 78 commands
+     - 0.9 s
    * - ``test=errors``
      - pass, 40 reads and 1 write with errors
-     - 0.7 s
+     - 0.4 s
    * - ``test=reset_hub,seed=3``
-     - pass, 40 hub resets, 25 resets under an APB access
-     - 1.2 s
+     - pass, ten two-cycle resets, ``STATUS`` idle 312 to 346 cycles after
+       each release
+     - 2.5 s
    * - ``test=reset_apb,seed=4``
-     - pass
-     - 0.2 s
+     - pass, 216 writes and 108 reads across short hub resets, none wrong
+     - 2.6 s
    * - ``test=config``
      - pass
-     - 0.2 s
+     - 0.3 s
    * - ``test=vectors``
      - pass, four files
      - 1.3 s
@@ -604,9 +612,8 @@ together the twelve runs took 7.7 s in the bench check.
 Mutation testing
 ~~~~~~~~~~~~~~~~
 
-The CI run of a clean checkout of ``1368c58`` (``signoff run
-signoff/ocu_hub.toml --only lock,design,bench,coverage,mutants``) gave these
-figures.
+The run of ``c956522`` above gave these figures, the same as the CI run of a
+clean checkout of ``1368c58``.
 
 .. list-table::
    :header-rows: 1
