@@ -814,3 +814,23 @@ that decided something have a record beside this table.
      - 0
      - 2,487.7
      - closure_8
+   * - run 7, mended RTL, bank (``f62d0f7``)
+     - ``ocu_bank``
+     - finished; ``signoff run`` 27 passed, record not written
+     - +58.7 (sign-off)
+     - 0
+     - +5.2 (FF, sign-off)
+     - 0
+     - 0
+     - 3,947.3
+     - closure_9
+   * - run 7, fetch-and-commit (``8c5703f``), stopped in detailed route
+     - ``ocu_fetch``
+     - global route
+     - +57.0 (global route)
+     - 0
+     - -1.2 (FF, global route)
+     - 0
+     - not reached
+     - 2,049.5
+     - closure_9

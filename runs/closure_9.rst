@@ -1,0 +1,153 @@
+Run 7: the layout again after three RTL mends
+=============================================
+
+Three faults of the RTL were mended after release 1.1, each with a bench
+scenario that failed before the mend (``doc/verification.rst``, Results):
+
+* ``rst_n`` low at exactly two ``clk`` edges. The top left reset two edges
+  before the partitions entered theirs, so it took the banks' stale responses
+  and their acknowledges reached banks that had just cleared their counts. The
+  top's ``rst_sync_n`` and output gate are now held two cycles past the
+  partitions' reset source (``ocu_reset_sync``, ``HOLD``), and the gate also
+  covers ``sec_ack_valid`` (``d0792d0``).
+* An APB write refused with ``pslverr`` across a short hub reset still took
+  effect. The register handshake's synchroniser and acknowledge now stay out
+  of the hub reset, an unserved request is acknowledged with ``hub_alive`` low,
+  and the APB slave completes every raised request on its acknowledge
+  (``d0792d0``).
+* A bank held 511 waiters. A check is now also admitted on the two waiter
+  SRAMs' margin together while the drain holds no list and no fill or install
+  is in B1 (``364661d``).
+
+The bank and the top changed, so both are laid out again. Fetch-and-commit's
+inputs did not change, but no earlier build was left on this machine, so run 7
+builds every level from an empty ``build/``.
+
+How the run was made
+--------------------
+
+Run 7 is ``make finish-ocu_fetch`` and ``make finish-ocu_bank`` in one clean
+checkout at the pinned thread counts (7 each, side by side), followed in the
+same checkout by ``make signoff``. Fetch-and-commit started from ``8c5703f``,
+the bank from ``f62d0f7``. Later commits were pulled into the checkout while
+the partitions ran. The stamps hash every stage input, and ``make -n`` after
+each pull showed no partition stage to run again, since the later commits
+change no file that a partition stage reads (the bank's RTL aside, which was in
+before the bank started).
+
+Stage times
+-----------
+
+Wall-clock times of each stage, from the stamps that the flow writes when a
+stage ends. The two partitions ran side by side at 7 threads each, and for
+parts of the morning the bench, mutation and CI runs of the mends shared the
+machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``ocu_fetch``
+     - ``ocu_bank``
+   * - synthesis
+     - 0:39 (11,310 cells)
+     - 2:54 (22,963 cells)
+   * - floorplan
+     - 1:20
+     - 1:16
+   * - placement
+     - 1:56
+     - 5:16
+   * - clock tree
+     - 2:08
+     - 11:06
+   * - global route
+     - 6:08
+     - 6:38
+   * - detailed route
+     - running at this stop: 5:05 so far, pass 17 with 5 violations, which
+converge slowly (1,668 after pass 3, 458 after pass 8, 96 after pass 12)
+     - 3:10:56 (passes 0 to 3, 5,978 to 58 violations, then stubborn
+       tiles to 0)
+   * - ECO
+     - not reached
+     - 29:02 (1 cell resized, 9 nets routed again, 0 violations)
+   * - GDS
+     - not reached
+     - 4:05
+
+The flow's own figures at the tree stage and at global route (setup at SS,
+hold at FF, propagated clocks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, stage
+     - setup WNS
+     - hold WNS
+     - hold buffers
+     - clock sinks at SS
+   * - ``ocu_fetch``, ``4_cts``
+     - +76.0 ps
+     - +7.9 ps
+     - 7.88%
+     - 287.6 to 317.3 ps, 29.7 ps
+   * - ``ocu_fetch``, ``5_1_grt``
+     - +57.0 ps
+     - -1.2 ps
+     - 8.61%
+     - 330.7 to 370.2 ps, 39.5 ps
+   * - ``ocu_bank``, ``4_cts``
+     - +48.8 ps
+     - +9.3 ps
+     - 6.92%
+     - 329.2 to 368.5 ps, 39.3 ps
+   * - ``ocu_bank``, ``5_1_grt``
+     - +50.5 ps
+     - +10.0 ps
+     - 6.99%
+     - 336.9 to 380.1 ps, 43.2 ps
+
+The bank's ECO balanced its subtrees as in the trials of
+``runs/closure_8.rst``: ``delaybuf_20_clk`` went from BUFx12 to BUFx4, the
+delay-buffer subtree moved from 300.4 / 314.9 / 320.6 ps to 305.7 / 321.2 /
+326.9 ps (earliest / median / latest), the main subtree stayed at 306.4 /
+324.3 / 340.3 ps, and the sinks' range narrowed from 39.8 to 34.6 ps. No
+repair was needed. The finished bank has setup +58.7 ps at SS, hold +5.2 ps
+at FF and 7.00% hold buffers (the flow's figures at ``6_final``).
+
+``signoff run signoff/ocu_bank.toml`` on the finished bank, without
+``--record`` (23 min at 7 threads, beside fetch-and-commit's routing): 27
+checks passed, among them slack (setup +58.7 ps, hold +5.2 ps), drc, lvs,
+equiv, crossings, gatesim, bench and mutants. The record check failed on one
+figure, the wire length (169,090 um against the 173,220 um that release 1.1
+recorded, with 3,460 um allowed), since the layout changed and the run did
+not write its figures. ``make signoff`` runs each level with ``--record``. The
+checkout had no specification lock beside it in that run, so lock was not
+applicable; it has one now.
+
+The top was synthesized on its own from the mended RTL
+(``make synth-ocu_hub`` in a working copy of ``c956522``): 12,822 cells,
+against 12,714 in release 1.1.
+
+Fetch-and-commit's detailed routing
+-----------------------------------
+
+The router's report of pass 5 puts 701 of its 814 violations (86%) in the
+25 um square x 0 to 25 um, y 75 to 100 um, the west channel beside the upper
+``fakeram7_64x256``, as in run 6. The floorplan was not changed in this run,
+so the routing time there stands.
+
+Open
+----
+
+* Run 7 stopped with this stop, before the partitions' ECO stages ended.
+  Every stage that ended is stamped, so a ``make signoff`` in the same
+  checkout, with the same stage inputs, starts again at the first stage that
+  had not ended: fetch-and-commit's detailed route and the bank's ECO. The top
+  has not started; it waits for both partitions' views.
+* No level of the mended RTL is signed off, and ``make flat-timing`` has not
+  run on it. The top's crossing check with the static entry narrowed to the
+  constant bits runs with the top's sign-off.
+* Fetch-and-commit's routing time: the floorplan cause of run 6 stands.
+* The flat clock budget stays on the pending list with release 1.1's figures.
