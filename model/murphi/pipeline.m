@@ -8,11 +8,13 @@ const
   RSP_CREDITS: 2;
   CHANGES: 1;
 
-  -- The design sets all three. Each one cleared gives a variant that must
+  -- The design sets all five. Each one cleared gives a variant that must
   -- fail.
   SEPARATE_DRAIN_LIST: true;
   WRITE_RESERVATION: true;
   SET_INTERLOCK: true;
+  JOINT_MARGIN: true;
+  JOIN_TO_MORE_FREE: true;
 
 type
   CheckId: 0..CHECKS-1;
@@ -24,7 +26,7 @@ type
   Slot: scalarset(SRAM_WAITERS);
   Count: 0..2*SRAM_WAITERS;
   Version: 0..CHANGES;
-  StageId: 0..2;
+  StageId: 1..2;
   JobId: 0..1;
   QueueIndex: 0..RSP_CREDITS-1;
 
@@ -59,8 +61,11 @@ type
 
   Seen: array[Sram] of array[Slot] of boolean;
 
+  Offerable: array[Sram] of array[Slot] of boolean;
+
   Waiter: record
     used: boolean;
+    freed: boolean;   -- freed by the drain in the last cycle
     check: CheckId;
     link: Link;
     last: boolean;    -- end mark, only without a separate drain list
@@ -173,12 +178,24 @@ begin
   return x.kind = OP_FILL | x.kind = OP_BLOCK | x.kind = OP_INSTALL;
 end;
 
-function busy_stages(): 0..3;
-var n: 0..3;
+function checks_in_flight(): 0..2;
+var n: 0..2;
 begin
   n := 0;
   for s: StageId do
-    if stage[s].kind != OP_NONE then
+    if stage[s].kind = OP_CHECK then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function claims_in_flight(): 0..2;
+var n: 0..2;
+begin
+  n := 0;
+  for s: StageId do
+    if stage[s].kind = OP_CHECK | stage[s].kind = OP_BLOCK then
       n := n + 1;
     end;
   end;
@@ -443,6 +460,7 @@ begin
 
   undefine waiters[w.sram][w.slot];
   waiters[w.sram][w.slot].used := false;
+  waiters[w.sram][w.slot].freed := true;
   if done then
     pop_job();
   end;
@@ -515,9 +533,10 @@ end;
 
 -- B2
 
--- A join takes a waiter from the memory that the drain is not reading, else
--- from the one with more free waiters, because admission needs both.
-procedure join(p: PendId; c: CheckId; drain_reads: boolean; drain_sram: Sram);
+-- A join writes the memory that the drain is not reading, else the one with
+-- more free waiters, the low one on a tie. It takes the index that the free
+-- list of that memory offers in this cycle.
+procedure join(p: PendId; c: CheckId; drain_reads: boolean; drain_sram: Sram; offerable: Offerable);
 var m: Sram;
 var w: Link;
 var found: boolean;
@@ -525,21 +544,32 @@ begin
   if drain_reads then
     cover "join beside a running drain" true;
     m := 1 - drain_sram;
-  elsif free_waiters(1) > free_waiters(0) then
-    m := 1;
+  elsif JOIN_TO_MORE_FREE then
+    if free_waiters(1) > free_waiters(0) then
+      m := 1;
+    else
+      m := 0;
+    end;
   else
-    m := 0;
+    if free_waiters(1) < free_waiters(0) then
+      m := 1;
+    else
+      m := 0;
+    end;
   end;
   found := false;
   for s: Slot do
-    if !found & !waiters[m][s].used then
+    if !found & offerable[m][s] then
       w.sram := m;
       w.slot := s;
       found := true;
     end;
   end;
   if !found then
-    error "join finds no free waiter";
+    error "join finds no free waiter offered";
+  end;
+  if free_waiters(0) + free_waiters(1) = 1 then
+    cover "join takes the last free waiter" true;
   end;
 
   waiters[w.sram][w.slot].used := true;
@@ -587,7 +617,7 @@ begin
   end;
 end;
 
-procedure b2_check(x: Op; drain_reads: boolean; drain_sram: Sram);
+procedure b2_check(x: Op; drain_reads: boolean; drain_sram: Sram; offerable: Offerable);
 var p: PendId;
 var c: CheckId;
 begin
@@ -609,7 +639,7 @@ begin
   else
     allocate(x.granule, PEND_QUEUED, p);
   end;
-  join(p, c, drain_reads, drain_sram);
+  join(p, c, drain_reads, drain_sram, offerable);
 end;
 
 procedure b2_fill(x: Op);
@@ -815,15 +845,15 @@ end;
 
 -- ADMISSION
 
--- A read-modify-write in B0 or B1 keeps every operation out of B0: the one
--- in B1 writes the set while the new operation would read it, and with a
--- single set the one in B0 is always on the same set.
+-- A read-modify-write in B1 or B2 keeps every operation out of B0. The one
+-- in B2 writes the set in this cycle, and with a single set the one in B1
+-- always writes the set that the new operation would read.
 function sram_free(): boolean;
 begin
-  if SET_INTERLOCK & rmw(stage[0]) then
+  if SET_INTERLOCK & rmw(stage[1]) then
     return false;
   end;
-  if WRITE_RESERVATION & rmw(stage[1]) then
+  if WRITE_RESERVATION & rmw(stage[2]) then
     return false;
   end;
   return true;
@@ -837,21 +867,55 @@ begin
   return 0;
 end;
 
+function pending_room(): boolean;
+begin
+  return free_pending() > claims_in_flight();
+end;
+
+function waiter_room_each(): boolean;
+begin
+  return free_waiters(0) > checks_in_flight() & free_waiters(1) > checks_in_flight();
+end;
+
+-- The bank compares free counts saturated at three, which is the most checks
+-- that can be in flight with a new one.
+function saturated(n: 0..SRAM_WAITERS): 0..3;
+begin
+  if n > 3 then
+    return 3;
+  end;
+  return n;
+end;
+
+-- Once the drain has no list and no fill or install is in B1, the drain reads
+-- nothing until the new check has joined, so every join in flight takes the
+-- memory with more free waiters and the two memories count together.
+function waiter_room_joint(): boolean;
+var quiet: boolean;
+var total: 0..6;
+begin
+  quiet := !jobs[0].valid & stage[1].kind != OP_FILL & stage[1].kind != OP_INSTALL;
+  total := saturated(free_waiters(0)) + saturated(free_waiters(1));
+  if JOINT_MARGIN then
+    return quiet & total > checks_in_flight();
+  end;
+  return quiet & total >= checks_in_flight();
+end;
+
 function check_admissible(): boolean;
 begin
   return sram_free()
        & fill_in.kind = OP_NONE
        & change_in.kind = OP_NONE
        & rsp_credits - drain_takes() > 0
-       & free_pending() > busy_stages()
-       & free_waiters(0) > busy_stages()
-       & free_waiters(1) > busy_stages();
+       & pending_room()
+       & (waiter_room_each() | waiter_room_joint());
 end;
 
 function change_admissible(): boolean;
 begin
   if change_in.kind = OP_BLOCK then
-    return free_pending() > busy_stages();
+    return pending_room();
   end;
   return true;
 end;
@@ -879,6 +943,7 @@ var drain_sram: Sram;
 var entering: Op;
 var image: WaySet;
 var x: Op;
+var offerable: Offerable;
 begin
   -- decisions on this cycle's registers
   drain_reads := jobs[0].valid & rsp_credits > 0;
@@ -889,18 +954,28 @@ begin
   end;
   image := ways;
 
+  -- The next free index of a free list is a register that searches the
+  -- waiters free in the last cycle, so a join can take none that the drain
+  -- freed in the last cycle or frees in this one.
+  for m: Sram do
+    for s: Slot do
+      offerable[m][s] := !waiters[m][s].used & !waiters[m][s].freed;
+      waiters[m][s].freed := false;
+    end;
+  end;
+
+  -- B0, a change operation ahead of a fill ahead of a check
   clear_op(entering);
-  if fill_in.kind != OP_NONE then
-    if sram_free() then
-      entering := fill_in;
-      clear_op(fill_in);
-    end;
-  elsif change_in.kind != OP_NONE then
-    if sram_free() & change_admissible() then
-      entering := change_in;
-      clear_op(change_in);
-    end;
+  if change_in.kind != OP_NONE & sram_free() & change_admissible() then
+    entering := change_in;
+    clear_op(change_in);
+  elsif fill_in.kind != OP_NONE & sram_free() then
+    entering := fill_in;
+    clear_op(fill_in);
   elsif admit then
+    if !waiter_room_each() then
+      cover "check admitted on the joint waiter rule" true;
+    end;
     entering.kind := OP_CHECK;
     entering.check := c;
     entering.granule := checks[c].granule;
@@ -931,7 +1006,7 @@ begin
   end;
   switch x.kind
   case OP_CHECK:
-    b2_check(x, drain_reads, drain_sram);
+    b2_check(x, drain_reads, drain_sram, offerable);
   case OP_FILL:
     b2_fill(x);
   case OP_BLOCK:
@@ -943,11 +1018,10 @@ begin
   else
   end;
 
-  -- B1 to B2, B0 to B1 with the set read at this edge
+  -- B1 to B2, B0 to B1 with the set read in B0
   stage[2] := stage[1];
-  stage[1] := stage[0];
+  stage[1] := entering;
   take_read(stage[1], image);
-  stage[0] := entering;
 end;
 
 -- START
@@ -982,6 +1056,7 @@ begin
     for s: Slot do
       undefine waiters[m][s];
       waiters[m][s].used := false;
+      waiters[m][s].freed := false;
     end;
   end;
   for j: JobId do
@@ -1027,7 +1102,7 @@ begin
      & sram_free() & fill_in.kind = OP_NONE & change_in.kind = OP_NONE then
     if rsp_credits - drain_takes() = 0 then
       cover "admission waits for a response credit" true;
-    elsif free_pending() <= busy_stages() then
+    elsif !pending_room() then
       cover "admission waits for a pending entry" true;
     else
       cover "admission waits for a waiter" true;

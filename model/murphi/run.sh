@@ -6,13 +6,15 @@ build_dir=$(cd "$model_dir/../.." && pwd)/build/murphi
 mkdir -p "$build_dir"
 status=0
 
-# Build one model, with CONSTANT cleared when given, and run its verifier.
-# A design run must end with no error; a variant run must end in a
-# counterexample.
+# Build one model, with CONSTANT cleared, a size set as NAME=VALUE and a
+# cover point dropped when given, and run its verifier. A design run must end
+# with no error; a variant run must end in a counterexample.
 verify() {
   name=$1
   source=$model_dir/$2.m
   constant=${3:-}
+  size=${4:-}
+  drop=${5:-}
   model=$build_dir/$name.m
   log=$build_dir/$name.log
 
@@ -29,6 +31,28 @@ verify() {
     fi
   else
     cp "$source" "$model"
+  fi
+
+  if [ -n "$size" ]; then
+    size_name=${size%%=*}
+    size_value=${size#*=}
+    sed -i "s/^  $size_name: [0-9][0-9]*;/  $size_name: $size_value;/" "$model"
+    if ! grep -q "^  $size_name: $size_value;" "$model"; then
+      echo "$name: FAIL, no size $size_name"
+      status=1
+      return
+    fi
+  fi
+
+  # A cover point that the size cannot reach would also stop rumur before
+  # its liveness check, so it is taken out of the copy.
+  if [ -n "$drop" ]; then
+    if [ "$(grep -c "cover \"$drop\"" "$model")" -ne 1 ]; then
+      echo "$name: FAIL, no cover point $drop"
+      status=1
+      return
+    fi
+    sed -i "/cover \"$drop\"/d" "$model"
   fi
 
   if ! rumur --threads $threads --deadlock-detection stuck --output "$build_dir/$name.c" "$model" > "$build_dir/$name.rumur.log" 2>&1; then
@@ -80,9 +104,12 @@ if [ "${1:-}" = faults ]; then
   verify pipeline_no_drain_list pipeline SEPARATE_DRAIN_LIST
   verify pipeline_no_write_reservation pipeline WRITE_RESERVATION
   verify pipeline_no_set_interlock pipeline SET_INTERLOCK
+  verify pipeline_join_to_fewer_free pipeline JOIN_TO_MORE_FREE
+  verify pipeline_joint_without_margin pipeline JOINT_MARGIN SRAM_WAITERS=1
 else
   verify messages messages
-  verify pipeline pipeline
+  verify pipeline pipeline "" "" "join takes the last free waiter"
+  verify pipeline_full_store pipeline "" SRAM_WAITERS=1 "join beside a running drain"
 fi
 
 exit $status
