@@ -275,6 +275,7 @@ names are described in Directed scenarios below.
    * - ``+test=vectors``
      - Executes the reference model's vector files below.
      - the model's cases
+
 The review table in Design review names these runs for each fault. R9 to R11
 are covered by timing, utilization and routing checks, not by the testbench.
 
@@ -460,6 +461,10 @@ committed entry, which those tests need.
    * - ``pipeline_no_set_interlock``
      - checks around a block, fill against a change, and the block and fill of
        one set in ``races``
+   * - ``pipeline_join_to_fewer_free``
+     - full waiter store (``capacity``)
+   * - ``pipeline_joint_without_margin``
+     - full waiter store (``capacity``)
 
 Workload figures
 ----------------
@@ -721,6 +726,7 @@ added three scenarios for the seven survivors:
        before a change of H in its set to 19 after it; G must then hit under its
        own tag, and after an invalidate H must be read from the table again
      - ``ocu_bank_pipeline.sv:153``, the fill set match inverted
+
 The earlier form of the last scenario inherited a 20-cycle read latency from
 the one before it, so the fill always came about 50 cycles after the block and
 never met it. Each new check was seen to fail on its mutant, applied by hand to

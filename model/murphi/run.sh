@@ -44,8 +44,8 @@ verify() {
     fi
   fi
 
-  # A cover point that the size cannot reach would also stop rumur before
-  # its liveness check, so it is taken out of the copy.
+  # rumur skips the liveness check once a cover point is missed, so a cover
+  # point that the size cannot reach is taken out of the copy.
   if [ -n "$drop" ]; then
     if [ "$(grep -c "cover \"$drop\"" "$model")" -ne 1 ]; then
       echo "$name: FAIL, no cover point $drop"
