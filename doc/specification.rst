@@ -379,7 +379,7 @@ A check is issued only when all of these hold:
 The second waiter rule lets a bank use its last free waiter, so it holds exactly
 512 waiting checks. The drain gets a list only from a fill or an install in B2,
 so under that rule it reads nothing until the check has joined, and the join
-takes the SRAM with more free rows.
+takes the SRAM with more free rows (the low SRAM when both have as many).
 
 Otherwise the check stays in B0, and the input buffer fills and stops returning
 ``chk_credit``. A block must also find a free pending entry beyond those that the
