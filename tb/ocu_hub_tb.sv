@@ -2238,7 +2238,7 @@ module ocu_hub_tb;
       end
     join_none
     @(posedge apb_psel);
-    #(delay_ns);
+    #(delay_ns - APB_DRIVE_NS);
     done_first = done;
     rst_n = 0;
     hub_in_reset = 1;
@@ -2357,6 +2357,9 @@ module ocu_hub_tb;
     wait_ack("command in test mode");
     expect_probe(0, request_in(g, KIND_WRITE, 2), outcome(make_entry(1, STATE_SHARED), KIND_WRITE, 2), "change in test mode");
     apb_expect(REG_STATUS, 32'h3);
+
+    // Back to functional mode, so the scenarios after the next reset see the synchronisers.
+    test_mode = 0;
   endtask
 
   task automatic test_reset_apb();
@@ -2723,10 +2726,14 @@ module ocu_hub_tb;
   endtask
 
   // R6, S6: APB ACCESS ACROSS A SHORT HUB RESET
-  // The setup edge of an APB access falls a chosen time before the end of a hub reset of a
-  // chosen number of clk edges. A write that completes with pslverr must leave the register at
+  // The setup edge of an APB access falls a chosen time before or after the end of a hub reset of
+  // a chosen number of clk edges. A write that completes with pslverr must leave the register at
   // its reset value, one that completes without it must have written it, and a read that
   // completes without pslverr must return the value after the reset.
+  // From 2 ns after the release to 1 ns before it, the hub sees the request while in reset or not
+  // yet alive and refuses it. From 4 to 7 ns after, it sees the request once alive and serves it,
+  // and at 3 ns the phase of pclk decides. Every group of one reset length and one phase must
+  // show both outcomes.
   real psel_rise_ns;
   int apb_min_writes [3];  // completed, refused, wrong register value after
   int apb_min_reads [3];   // completed, refused, wrong data or register value
@@ -2746,24 +2753,33 @@ module ocu_hub_tb;
     real release_ns;
     real phase;
     string access;
+    string side;
     string ending;
     mask = addr == REG_BASE_LO ? 32'hFFFF_FFC0 : 32'hFFFF_FFFF;
     access = "read of";
     if (write) begin
       access = "write to";
     end
-    access = $sformatf("%s %h (setup edge %.1f ns before the end of a %0d-cycle hub reset)", access, addr, lead_ns, edges);
+    side = $sformatf("%.1f ns before", lead_ns);
+    if (lead_ns < 0.0) begin
+      side = $sformatf("%.1f ns after", -lead_ns);
+    end
+    access = $sformatf("%s %h (setup edge %s the end of a %0d-cycle hub reset)", access, addr, side, edges);
     if (!write) begin
       apb_write(addr, value);
     end
 
     // The access process takes the next pclk edge, so psel is first sampled one period later.
+    // The access is queued a period later still, so that a reset ending after the setup edge
+    // can begin after this point.
     repeat (2) @(posedge pclk);
-    setup_ns = $realtime + 20.0;
+    setup_ns = $realtime + 30.0;
     #(0.5);
     done = 0;
     fork
       begin
+        @(posedge pclk);
+        #(0.5);
         apb_access(write, addr, value, data, error);
         done = 1;
       end
@@ -2787,8 +2803,8 @@ module ocu_hub_tb;
       @(posedge pclk);
     end
     clear_shadow();
-    if (psel_rise_ns < setup_ns - 10.01 || psel_rise_ns > setup_ns - 9.99) begin
-      fail($sformatf("bench: psel rose at %.3f ns, planned %.3f ns", psel_rise_ns, setup_ns - 10.0));
+    if (psel_rise_ns < setup_ns - 10.01 + APB_DRIVE_NS || psel_rise_ns > setup_ns - 9.99 + APB_DRIVE_NS) begin
+      fail($sformatf("bench: psel rose at %.3f ns, planned %.3f ns", psel_rise_ns, setup_ns - 10.0 + APB_DRIVE_NS));
     end
     if (trace) begin
       $display("trace %0d: APB %s: pslverr %0d, data %h", cycle, access, error, data);
@@ -2823,6 +2839,12 @@ module ocu_hub_tb;
   task automatic test_reset_apb_min();
     int lengths [4];
     real lead;
+    int writes_before [2];
+    int reads_before [2];
+    int refused_writes;
+    int served_writes;
+    int refused_reads;
+    int served_reads;
     lengths = '{2, 3, 5, 12};
     for (int i = 0; i < 3; i++) begin
       apb_min_writes[i] = 0;
@@ -2839,18 +2861,30 @@ module ocu_hub_tb;
         repeat (2) @(posedge pclk);
       end
       foreach (lengths[i]) begin
+        writes_before = '{apb_min_writes[0], apb_min_writes[1]};
+        reads_before = '{apb_min_reads[0], apb_min_reads[1]};
         for (int step = 0; step <= 8; step++) begin
-          lead = 4.0 + 0.5 * step;
+          lead = -7.0 + 1.0 * step;
           apb_across_reset(1, REG_BASE_LO, rand32() | 32'h4000_0040, lead, lengths[i]);
           apb_across_reset(1, REG_LIMIT_LO, rand32() | 32'h0000_0001, lead, lengths[i]);
           apb_across_reset(0, REG_BASE_LO, rand32() | 32'h4000_0040, lead, lengths[i]);
         end
+
+        // both outcomes in every group
+        refused_writes = apb_min_writes[1] - writes_before[1];
+        served_writes = apb_min_writes[0] - writes_before[0] - refused_writes;
+        refused_reads = apb_min_reads[1] - reads_before[1];
+        served_reads = apb_min_reads[0] - reads_before[0] - refused_reads;
+        if (refused_writes == 0 || served_writes == 0 || refused_reads == 0 || served_reads == 0) begin
+          fail($sformatf("APB sweep across %0d-cycle hub resets (phase step %0d): %0d writes refused, %0d served, %0d reads refused, %0d served; each must be above 0",
+                         lengths[i], shift, refused_writes, served_writes, refused_reads, served_reads));
+        end
       end
     end
-    $display("note: writes across a short hub reset: %0d, %0d with pslverr, %0d with a wrong register value after", apb_min_writes[0],
-             apb_min_writes[1], apb_min_writes[2]);
-    $display("note: reads across a short hub reset: %0d, %0d with pslverr, %0d with wrong data", apb_min_reads[0], apb_min_reads[1],
-             apb_min_reads[2]);
+    $display("note: writes across a short hub reset: %0d, %0d refused with pslverr, %0d served, %0d with a wrong register value after",
+             apb_min_writes[0], apb_min_writes[1], apb_min_writes[0] - apb_min_writes[1], apb_min_writes[2]);
+    $display("note: reads across a short hub reset: %0d, %0d refused with pslverr, %0d served, %0d with wrong data", apb_min_reads[0],
+             apb_min_reads[1], apb_min_reads[0] - apb_min_reads[1], apb_min_reads[2]);
     wait_walk();
     apb_expect(REG_STATUS, 32'h2);
   endtask

@@ -4,6 +4,7 @@ package ocu_tb_pkg;
   localparam int NEVER = 32'h7fff_ffff;
   localparam int READ_ERROR_WINDOW = 4000;   // cycles before acceptance in which an errored read may still answer a check
   localparam logic [31:0] ID_VALUE = 32'h0C40_0100;
+  localparam real APB_DRIVE_NS = 0.1;        // after a pclk edge, where the APB master drives and samples
 
   // REGISTER ADDRESSES
   localparam logic [11:0] REG_CTRL = 12'h000;
