@@ -87,6 +87,9 @@ APB master
 ~~~~~~~~~~
 
 The master makes APB3 accesses and abandons an access when ``presetn`` asserts.
+It drives its outputs and reads the slave's 0.1 ns after each rising edge of
+``pclk``. Outputs driven at the edge itself reached the slave at that same edge
+in one build of the RTL and at the next edge in another.
 A register shadow follows every write that completes without ``pslverr`` and
 gives the scoreboard ``TABLE_BASE``, ``TABLE_LIMIT`` and ``CTRL.enable``. All of
 them return to 0 with ``rst_n``.
@@ -408,18 +411,21 @@ to need an exact test, and most of them are repeated in every bank.
      - ``reset_apb``
      - With the hub disabled and idle, an APB write to ``TABLE_BASE_LO`` and
        one to ``TABLE_LIMIT_LO``, and a read of ``TABLE_BASE_LO`` after a write
-       of a value other than 0, each with its setup edge 4.0 to 8.0 ns in steps
-       of 0.5 ns before the end of a hub reset of 2, 3, 5 and 12 ``clk`` edges,
-       at three phases of ``pclk`` to ``clk`` (one low phase stretched by
-       0.37 ns between accesses). A write that completes with ``pslverr`` must
-       leave the reset value 0, one that completes without it the written
-       value, and a read that completes without ``pslverr`` must return 0.
+       of a value other than 0, each with its setup edge from 7.0 ns after to
+       1.0 ns before the end of a hub reset of 2, 3, 5 and 12 ``clk`` edges, in
+       steps of 1.0 ns, at three phases of ``pclk`` to ``clk`` (one low phase
+       stretched by 0.37 ns between accesses). A write that completes with
+       ``pslverr`` must leave the reset value 0, one that completes without it
+       the written value, and a read that completes without ``pslverr`` must
+       return 0. For each reset length and phase, at least one write and one
+       read must be refused and one of each served.
      - R6, S6
    * - test mode
      - ``reset_apb``
      - ``test_mode`` set, a hub reset and a reset of both domains. The APB side
        and the hub must come up from their pins, the hub must answer checks and
-       a command, and ``STATUS`` must read idle and enabled.
+       a command, and ``STATUS`` must read idle and enabled. ``test_mode`` is
+       then cleared for the scenario that follows.
      - reset bypass
    * - full waiter store
      - ``capacity``
@@ -551,10 +557,38 @@ mended (``d0792d0`` for the top, ``364661d`` for the bank):
   the release).
 * full waiter store: 523 checks taken and 511 misses counted.
 
-On the mended RTL no write of that sweep completes with ``pslverr``, since the
-hub serves each request after its reset, so the sweep no longer reaches a
-refused write. The scenario resets under an APB access still does. The
-scenario resets under an APB access failed earlier on the RTL before
+On the mended RTL the sweep at first reached no refused write, for two faults
+of the bench. The scenario test mode left ``test_mode`` at 1, and the sweep
+after it in ``reset_apb`` ran with the resets bypassing their synchronisers.
+The APB master also drove its outputs at the ``pclk`` edge, where the slave of
+the RTL build took them one cycle early. With both mended we measured the sweep
+on a copy of the bench at ten phases of ``pclk`` to ``clk``, with setup edges
+from 20 ns after to 16 ns before the end of each reset length:
+
+* From 2 ns after the release to 1 ns before it, the hub sees the request in
+  reset or before it is alive, and every access is refused.
+* From 4 to 7 ns after the release every access is served. At 3 ns the phase
+  decides.
+* From 9 ns before the end of a two-cycle reset (more for longer ones), the
+  hub serves the access before the reset, and it can complete without
+  ``pslverr`` with the register cleared after it. The interface allows this,
+  so the sweep stays clear of it.
+
+The sweep now runs from 7.0 ns after to 1.0 ns before the release, with the
+same number of accesses, and fails unless each group of one reset length and
+one phase has both outcomes for writes and for reads. In the bench run of
+``322b92c`` (``signoff run signoff/ocu_hub.toml --only design,bench``) it made
+216 writes (104 refused, 112 served) and 108 reads (51 refused, 57 served), none
+wrong. The mutation run of the same commit gave the same figures on the RTL as
+Yosys reads it, and ``reset_apb`` with seeds 1 to 20 refused 102 to 104 writes.
+
+The new check fails on a copy of the bench with the setup edges moved to 8.0 to
+4.0 ns after the release (no access refused in any of the twelve groups), and
+on one with ``test_mode`` left at 1 (no read refused in any group). On the top
+RTL from before ``d0792d0`` 70 of 174 refused writes changed their register,
+and the three groups of 12-cycle resets served no access.
+
+The scenario resets under an APB access failed earlier on the RTL before
 ``1368c58``, with the same six misses for every seed tried (1 to 12): an access
 served just before ``rst_n`` completed without ``pslverr`` with cleared read
 data.
@@ -600,8 +634,10 @@ minute on four threads. Simulation times vary with the load of the machine.
        each release
      - 2.5 s
    * - ``test=reset_apb,seed=4``
-     - pass, 216 writes and 108 reads across short hub resets, none wrong
-     - 2.6 s
+     - pass, 216 writes (104 refused, 112 served) and 108 reads (51 refused,
+       57 served) across short hub resets, none wrong, in the run of
+       ``322b92c``
+     - 3.0 s
    * - ``test=config``
      - pass
      - 0.3 s
