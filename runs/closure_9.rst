@@ -138,6 +138,86 @@ The router's report of pass 5 puts 701 of its 814 violations (86%) in the
 ``fakeram7_64x256``, as in run 6. The floorplan was not changed in this run,
 so the routing time there stands.
 
+Fetch-and-commit's routing square, read again
+---------------------------------------------
+
+Run 7's detailed route of fetch-and-commit was restarted from its global-route
+stamp in the same checkout (pass 0 gave 11,864 violations, as in run 6). Its
+global-route database and the router's reports of the first attempt were read
+for the cause of the slow passes.
+
+* After pass 10, 120 of the 181 violations lie in the 5 um square x 5 to 10 um,
+  y 85 to 90 um, and all but one lie in x 0 to 15 um, y 80 to 95 um, west of
+  the upper park SRAM. By layer: M3 93, M4 36, M2 34, M5 4, vias 14. Clock nets appear in 42 of the 362
+  net entries, the supply in 27.
+* The square x 3 to 16 um, y 80 to 95 um holds 149.5 um2 of cells in its
+  195 um2 (77%) at global route: 63% after placement, 73% after the tree.
+  The north-east corner (x 20 to 50 um, y 120 to 135 um) is fuller (87%) and
+  routes in the first passes, so the cell density alone is not the cause.
+* Six of the partition's 24 clock gates stand in that square (x 6.7 to
+  11.0 um, y 80.5 to 92.9 um). Each gates 46 to 50 registers and drives a tree
+  of its own (a root ``BUFx12`` with a non-default rule on its net, four leaf
+  ``BUFx12`` and balance buffers), so 29 ``BUFx12`` overlap in the square, on
+  top of the traffic from both park SRAMs north on M3.
+
+A trial in a separate checkout tested whether the cells of the channel were
+the cause. A placement blockage of 40% maximum density over the channel
+(x 0 to 17.2 um beside the upper park SRAM, y 62 to 109 um), taken away before
+detailed placement, was run to global route at 7 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 7
+     - trial
+   * - setup at the tree stage
+     - +76.0 ps
+     - +49.1 ps
+   * - clock sinks at SS after the tree
+     - 287.6 to 317.3 ps, 29.7 ps
+     - 287.9 to 334.1 ps, 46.3 ps
+   * - global route
+     - overflow removed after 9 extra iterations
+     - overflow left after 30 extra iterations, 2,062 of the 2,079 congested
+       tiles at y 105 um and above
+
+The cells pushed out of the channel went north, where the north strip then
+overflowed, and the gated trees spread. The trial was stopped in global route
+and not taken. The remaining fix is the one of ``runs/closure_8.rst``, a
+wider channel with a wider block, which changes the top's floorplan.
+
+The mended top on trial views
+-----------------------------
+
+While fetch-and-commit routed, the top was taken to global route in a separate
+checkout of ``7a645a9`` at 6 threads, on the bank's final views from run 7 and
+views of fetch-and-commit written from run 7's global-route database. These
+are trial views, so the figures only show that the mended top RTL places and
+routes globally as before. They are not the release's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS
+     - hold WNS
+     - hold buffers
+     - cells
+     - overflow
+   * - ``4_cts``
+     - +100.0 ps
+     - +9.9 ps
+     - 8.3%
+     - 16,954
+     - not routed
+   * - ``5_1_grt``
+     - +95.5 ps
+     - +10.0 ps
+     - 8.3%
+     - 17,003
+     - 0
+
 Open
 ----
 
