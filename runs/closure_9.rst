@@ -65,8 +65,9 @@ machine.
      - 6:08
      - 6:38
    * - detailed route
-     - running at this stop: 5:05 so far, pass 17 with 5 violations, which
-converge slowly (1,668 after pass 3, 458 after pass 8, 96 after pass 12)
+     - first attempt stopped with the session after 5:23, pass 21 with 2
+       violations (1,668 after pass 3, 458 after pass 8, 96 after pass 12),
+       and restarted from the global-route stamp
      - 3:10:56 (passes 0 to 3, 5,978 to 58 violations, then stubborn
        tiles to 0)
    * - ECO
