@@ -834,3 +834,23 @@ that decided something have a record beside this table.
      - not reached
      - 2,049.5
      - closure_9
+   * - channel beside the upper park SRAM at 40% density (trial)
+     - ``ocu_fetch``
+     - global route, stopped
+     - +49.1 (tree)
+     - 0
+     - +5.4 (FF, tree)
+     - left after 30 extra iterations
+     - not reached
+     - 2,005.4
+     - closure_9
+   * - mended top on the run 7 bank's final views and fetch-and-commit's global-route views (trial)
+     - ``ocu_hub``
+     - global route
+     - +95.5 (global route)
+     - 0
+     - +10.0 (FF, global route)
+     - 0
+     - not reached
+     - 2,476.5
+     - closure_9
