@@ -846,11 +846,11 @@ that decided something have a record beside this table.
      - closure_9
    * - mended top on the run 7 bank's final views and fetch-and-commit's global-route views (trial)
      - ``ocu_hub``
-     - global route
-     - +95.5 (global route)
+     - ECO
+     - +133.7 (ECO)
      - 0
-     - +10.0 (FF, global route)
+     - +5.5 (FF, ECO)
      - 0
-     - not reached
-     - 2,476.5
+     - 0
+     - not read
      - closure_9

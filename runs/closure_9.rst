@@ -191,11 +191,16 @@ wider channel with a wider block, which changes the top's floorplan.
 The mended top on trial views
 -----------------------------
 
-While fetch-and-commit routed, the top was taken to global route in a separate
+While fetch-and-commit routed, the top was built through its ECO in a separate
 checkout of ``7a645a9`` at 6 threads, on the bank's final views from run 7 and
 views of fetch-and-commit written from run 7's global-route database. These
 are trial views, so the figures only show that the mended top RTL places and
-routes globally as before. They are not the release's.
+routes as before. They are not the release's.
+
+The top's detailed route took 1 h 57 min at 6 threads to 0 violations (6,518
+after pass 0), beside fetch-and-commit's route. Its ECO took 46 min, added 2
+delay cells for hold on extracted wires, routed 15 nets again to 0
+violations, and its clock pass moved the sinks by -14.5 to 12.9 ps.
 
 .. list-table::
    :header-rows: 1
@@ -218,6 +223,12 @@ routes globally as before. They are not the release's.
      - 8.3%
      - 17,003
      - 0
+   * - ``5_2_route`` after the ECO
+     - +133.7 ps
+     - +5.5 ps
+     - not read
+     - 17,005
+     - 0 violations
 
 Open
 ----
