@@ -824,14 +824,14 @@ that decided something have a record beside this table.
      - 0
      - 3,947.3
      - closure_9
-   * - run 7, fetch-and-commit (``8c5703f``), stopped in detailed route
+   * - run 7, fetch-and-commit (``8c5703f``), stopped in the ECO
      - ``ocu_fetch``
-     - global route
+     - detailed route
      - +57.0 (global route)
      - 0
      - -1.2 (FF, global route)
      - 0
-     - not reached
+     - 0 (router)
      - 2,049.5
      - closure_9
    * - channel beside the upper park SRAM at 40% density (trial)

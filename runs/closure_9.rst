@@ -65,13 +65,13 @@ machine.
      - 6:08
      - 6:38
    * - detailed route
-     - first attempt stopped with the session after 5:23, pass 21 with 2
-       violations (1,668 after pass 3, 458 after pass 8, 96 after pass 12),
-       and restarted from the global-route stamp
+     - 4:58:55 to 0 violations (wire length 166,059 um), restarted from
+       the global-route stamp beside the trials below; the first attempt
+       had stopped with the session after 5:23 at pass 21 with 2 violations
      - 3:10:56 (passes 0 to 3, 5,978 to 58 violations, then stubborn
        tiles to 0)
    * - ECO
-     - not reached
+     - running at this stop
      - 29:02 (1 cell resized, 9 nets routed again, 0 violations)
    * - GDS
      - not reached
@@ -141,6 +141,17 @@ so the routing time there stands.
 
 Fetch-and-commit's routing square, read again
 ---------------------------------------------
+
+The restarted detailed route repeated run 6's violation counts pass for pass
+(11,864, 4,429, 4,308 and 1,698 after passes 0 to 3, and 0 after the stubborn
+tiles of pass 21)
+and took 4 h 59 min, against run 6's 3 h 51 min, since the trials and helpers'
+runs below shared the machine for most of it. The ECO's subtree pass then read
+the routed sinks as 298.6 / 313.8 / 338.7 ps in the delay-buffer subtree and
+302.9 / 320.0 / 342.7 ps in the main one (earliest / median / latest), the
+figures it had read on a copy of run 6's routed database
+(``runs/closure_8.rst``), and sized ``delaybuf_11_clk`` from BUFx12 to BUFx5
+as in that trial.
 
 Run 7's detailed route of fetch-and-commit was restarted from its global-route
 stamp in the same checkout (pass 0 gave 11,864 violations, as in run 6). Its
@@ -233,13 +244,14 @@ violations, and its clock pass moved the sinks by -14.5 to 12.9 ps.
 Open
 ----
 
-* Run 7 stopped with this stop, before the partitions' ECO stages ended.
-  Every stage that ended is stamped, so a ``make signoff`` in the same
-  checkout, with the same stage inputs, starts again at the first stage that
-  had not ended: fetch-and-commit's detailed route and the bank's ECO. The top
-  has not started; it waits for both partitions' views.
+* Run 7 stops with this stop in fetch-and-commit's ECO. Every stage that
+  ended is stamped (fetch-and-commit through detailed route, the bank through
+  GDS, the top's synthesis, the bank's views), so a ``make signoff`` in the
+  same checkout with the same stage inputs starts again at fetch-and-commit's
+  ECO, then writes its views and builds the top.
 * No level of the mended RTL is signed off, and ``make flat-timing`` has not
   run on it. The top's crossing check with the static entry narrowed to the
   constant bits runs with the top's sign-off.
-* Fetch-and-commit's routing time: the floorplan cause of run 6 stands.
+* Fetch-and-commit's routing time: the cause is read above, and the density
+  trial did not cure it. A wider block stays the fix to try.
 * The flat clock budget stays on the pending list with release 1.1's figures.
