@@ -216,8 +216,8 @@ before it sends the next. The operations are:
   joined after the block, the entry becomes a queued fetch and a fresh table
   read answers them; otherwise the entry is freed. Used for an invalidate and
   after a table write error. ``chg_ack`` follows 4 cycles after the release's
-``chg_valid``, or 5 when a fill, block or install in B2 closes B0 for that
-cycle.
+  ``chg_valid``, or 5 when a fill, block or install in B2 closes B0 for that
+  cycle.
 
 Fetch-and-commit (``ocu_fetch``)
 --------------------------------
