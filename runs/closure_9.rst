@@ -145,8 +145,8 @@ Fetch-and-commit's routing square, read again
 The restarted detailed route repeated run 6's violation counts pass for pass
 (11,864, 4,429, 4,308 and 1,698 after passes 0 to 3, and 0 after the stubborn
 tiles of pass 21)
-and took 4 h 59 min, against run 6's 3 h 51 min, since the trials and helpers'
-runs below shared the machine for most of it. The ECO's subtree pass then read
+and took 4 h 59 min, against run 6's 3 h 51 min, since the trials below, the
+bench, model and CI runs shared the machine for most of it. The ECO's subtree pass then read
 the routed sinks as 298.6 / 313.8 / 338.7 ps in the delay-buffer subtree and
 302.9 / 320.0 / 342.7 ps in the main one (earliest / median / latest), the
 figures it had read on a copy of run 6's routed database
