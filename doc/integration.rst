@@ -190,8 +190,9 @@ Port timing
 -----------
 
 Every output comes from a register next to its pin, and no output depends
-combinationally on an input. ``l2sN_req_ready``, ``sec_cmd_ready`` and the AXI
-valids and readys pass one AND gate with the early reset after their register.
+combinationally on an input. ``l2sN_req_ready``, ``sec_cmd_ready``,
+``sec_ack_valid`` and the AXI valids and readys pass one AND gate with the early
+reset after their register.
 Every input is captured by a register next to its pin, with two exceptions.
 The readys of the hub's own valids (``axi_awready``, ``axi_wready``,
 ``axi_arready``, ``sec_ack_ready``) each reach their valid register through one

@@ -7,8 +7,9 @@ formats, the permission table and the command sequences are in the Formats
 section of the Ownership check hub specification.
 
 Every port belongs to one clock. The hub's outputs come from registers. The only
-exceptions are ``l2sN_req_ready``, ``sec_cmd_ready`` and the AXI valids and readys,
-which pass one AND gate with the early reset ``rst_gate_n`` after their register.
+exceptions are ``l2sN_req_ready``, ``sec_cmd_ready``, ``sec_ack_valid`` and the AXI
+valids and readys, which pass one AND gate with the early reset ``rst_gate_n``
+after their register.
 No output depends combinationally on an input. A transfer on a valid and ready
 pair happens at a rising edge of its clock at which both are high.
 
@@ -432,11 +433,10 @@ Reset at the ports
        the release. ``CTRL.enable`` is 0, so the requester ports and the
        security port stay closed until software enables the hub. ``axi_rready``
        and ``axi_bready`` rise after the fifth edge. The hub serves APB requests
-       from the sixth edge. An access whose setup edge comes 6 ``clk`` and
-       3 ``pclk`` cycles or more after the release is served. An access in
-       progress across the reset completes with ``pslverr``, and accesses are
-       served again at most 6 ``pclk`` and 7 ``clk`` cycles after the
-       release.
+       from the sixth edge. An access whose setup edge comes 6 ``pclk`` and
+       7 ``clk`` cycles or more after the release is served. An access in
+       progress across the reset that the hub has not served completes with
+       ``pslverr``.
    * - ``presetn`` asserts
      - The APB access in progress is abandoned. A write in it may or may not have
        taken effect. The ``clk`` ports are not affected.

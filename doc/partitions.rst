@@ -216,8 +216,8 @@ before it sends the next. The operations are:
   joined after the block, the entry becomes a queued fetch and a fresh table
   read answers them; otherwise the entry is freed. Used for an invalidate and
   after a table write error. ``chg_ack`` follows 4 cycles after the release's
-  ``chg_valid``, or 5 when a fill, block or install in B2 closes B0 for that
-  cycle.
+  ``chg_valid``, and one cycle later for each cycle that B0 holds the release
+  (a fill, block or install in B2, or a fill of the same set in B1).
 
 Fetch-and-commit (``ocu_fetch``)
 --------------------------------

@@ -693,8 +693,8 @@ the logic behind it and rises only after that logic has left reset.
        AXI transactions in flight are dropped without a response. ``rst_n`` is
        also the reset of the AXI interface and of the security controller, so no
        transaction outlives it. The APB slave keeps running and completes each
-       access with ``pslverr`` until the hub is alive again. After release the
-       banks run the clearing walk.
+       access that the hub has not served with ``pslverr`` until the hub is
+       alive again. After release the banks run the clearing walk.
    * - ``presetn`` alone
      - The APB slave and its side of the handshake are reset. An access in
        progress is abandoned, and a write in it may or may not have taken effect.
