@@ -824,15 +824,15 @@ that decided something have a record beside this table.
      - 0
      - 3,947.3
      - closure_9
-   * - run 7, fetch-and-commit (``8c5703f``), stopped in the ECO
+   * - run 7, fetch-and-commit (``8c5703f``)
      - ``ocu_fetch``
-     - detailed route
-     - +57.0 (global route)
+     - finished
+     - +27.1 (``6_final``)
      - 0
-     - -1.2 (FF, global route)
+     - +4.4 (FF, ``6_final``)
      - 0
-     - 0 (router)
-     - 2,049.5
+     - 0 (ECO)
+     - 2,050.9
      - closure_9
    * - channel beside the upper park SRAM at 40% density (trial)
      - ``ocu_fetch``

@@ -71,10 +71,11 @@ machine.
      - 3:10:56 (passes 0 to 3, 5,978 to 58 violations, then stubborn
        tiles to 0)
    * - ECO
-     - running at this stop
+     - 1:17:02 (20 cells added, 27 resized, 123 nets routed again, 0
+       violations)
      - 29:02 (1 cell resized, 9 nets routed again, 0 violations)
    * - GDS
-     - not reached
+     - 1:56
      - 4:05
 
 The flow's own figures at the tree stage and at global route (setup at SS,
@@ -152,6 +153,18 @@ the routed sinks as 298.6 / 313.8 / 338.7 ps in the delay-buffer subtree and
 figures it had read on a copy of run 6's routed database
 (``runs/closure_8.rst``), and sized ``delaybuf_11_clk`` from BUFx12 to BUFx5
 as in that trial.
+
+Fetch-and-commit's ECO (1 h 17 min at 7 threads, on a machine otherwise idle
+but for the first minutes) also sized ``clkbuf_regs_0_clk`` from BUFx12 to
+BUFx4, again as in the trial. After its repair and new wires the delay-buffer
+subtree reads 304.6 / 319.8 / 343.6 ps and the main subtree 304.9 / 322.2 /
+344.1 ps, and the sinks' range narrowed from 44.1 to 39.5 ps. Setup went from
++15.0 to +27.1 ps at SS and hold from -2.5 to +4.4 ps at FF, with 12 slew
+pins fixed, 20 cells added, 27 resized and 123 nets routed again to 0 DRC
+violations and 0 antenna nets. The flow's figures at ``6_final``: setup
++27.1 ps, hold +4.4 ps, 15,062 cells (2,050.9 um2), 8.60% hold buffers, and
+the clock at SS 304.6 to 344.1 ps over 2,408 sinks. These are the trial's
+figures of ``runs/closure_8.rst`` to the tenth of a picosecond.
 
 Run 7's detailed route of fetch-and-commit was restarted from its global-route
 stamp in the same checkout (pass 0 gave 11,864 violations, as in run 6). Its
@@ -244,11 +257,9 @@ violations, and its clock pass moved the sinks by -14.5 to 12.9 ps.
 Open
 ----
 
-* Run 7 stops with this stop in fetch-and-commit's ECO. Every stage that
-  ended is stamped (fetch-and-commit through detailed route, the bank through
-  GDS, the top's synthesis, the bank's views), so a ``make signoff`` in the
-  same checkout with the same stage inputs starts again at fetch-and-commit's
-  ECO, then writes its views and builds the top.
+* Both partitions of run 7 are finished to GDS and stamped, with the top's
+  synthesis and the bank's views. ``make signoff`` in the same checkout
+  writes fetch-and-commit's views and builds the top from its floorplan.
 * No level of the mended RTL is signed off, and ``make flat-timing`` has not
   run on it. The top's crossing check with the static entry narrowed to the
   constant bits runs with the top's sign-off.
