@@ -33,7 +33,11 @@ for name in args.names:
             failed = [check for check, result in found["checks"].items() if result["status"] != "pass"]
             detail = f"SIGNOFF {found['verdict']}, not passed: {', '.join(failed) or 'none'}"
     else:
-        lines = (folder / f"{name}.log").read_text().splitlines()
+        # The step's last line of its own: the OpenROAD Python binding ends
+        # some logs with a memory-leak warning at exit, which says nothing of
+        # the result. The verdict comes from the exit status either way.
+        lines = [line for line in (folder / f"{name}.log").read_text().splitlines()
+                 if line.strip() and not line.startswith("swig/python detected a memory leak")]
         detail = lines[-1] if lines else "no output"
     print(f"{verdict:5} {name}: {detail}")
     signed += verdict == "PASS"
