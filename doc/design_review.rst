@@ -224,7 +224,7 @@ judged or derived, with the run or test that now covers it.
        trunk now shares a stem and reaches the far banks in two buffers.
      - ``make flat-timing`` (uncommon insertion, partition tree and trunk
        branch items) and its bad inputs ``uncommon_insertion``,
-       ``partition_tree``, ``trunk_branch``; tree-stage and ECO trials of runs/closure_4.rst; ``make flat-timing`` in run 6 (release 1.1): M - C 405.0 ps, skew 110.4 ps, still misses
+       ``partition_tree``, ``trunk_branch``; tree-stage and ECO trials of runs/closure_4.rst; ``make flat-timing`` in run 7: M - C 408.9 ps, skew 103.6 ps, still misses (C at the hub root, since the latest sink is a top flop; I9)
    * - I2
      - ``make flat-timing`` judged setup only at SS and hold only at FF, while
        the acceptance asks both at both corners. Hold at SS and setup at FF
@@ -308,12 +308,15 @@ judged or derived, with the run or test that now covers it.
        of the root chain's last buffer, its range narrowed from 44.1 to
        39.5 ps and sign-off passed. It is on for both. Assembled with the top
        rebuilt, the hub's skew came to 100.1 ps, and to 97.9 ps with the
-       top's trunk trimmed in its ECO; it stays open (signoff/pending) until
-       a ``make signoff`` run shows it met.
+       top's trunk trimmed in its ECO. In run 7's ``make signoff`` the banks'
+       sinks span 33.9 to 34.0 ps and fetch-and-commit's 53.4 ps across the
+       hub (39.5 ps from its own port), and the skew is 103.6 ps, set now by
+       the top's own tree (I9); it stays open (signoff/pending).
      - ``make flat-timing`` (``clock_sinks.csv``), ``scripts/clock_floor.py``
        and ``make clock-subtrees-LEVEL`` on run 6 (runs/closure_7.rst);
        ``make eco-ocu_bank`` and ``-ocu_fetch`` and ``signoff run`` of the
-       bank on copies of run 6 (runs/closure_8.rst)
+       bank on copies of run 6 (runs/closure_8.rst); ``make signoff`` in
+       run 7 (runs/closure_9.rst)
    * - I9
      - The top's own tree parts once routed: its gated groups sit within
        about 2 ps each, but ``g_rsp[1].u_buffer``'s at 423 to 425 ps and
@@ -324,15 +327,20 @@ judged or derived, with the run or test that now covers it.
      - Open. ``scripts/clock_floor.py --groups`` on run 6 finds that with
        the partition subtrees and trunk branches moved, the top's groups
        need no move when only delays are allowed (97.0 ps); a balance of the
-       top's groups on its routed wires is not written.
+       top's groups on its routed wires is not written. In run 7 the top's
+       flops span 418.5 to 463.3 ps and the latest sink of the skew is in
+       ``g_rsp[2]``; the top's flops branch at the hub root, so the shared
+       pin falls back from the trunk stem and M - C reads 408.9 ps.
      - ``scripts/clock_floor.py --groups`` on run 6's listing
-       (runs/clock_prediction_run6.txt, runs/closure_8.rst)
+       (runs/clock_prediction_run6.txt, runs/closure_8.rst); ``make
+       flat-timing`` in run 7 (runs/closure_9.rst)
    * - I10
      - Fetch-and-commit's detailed route takes 3 h 55 min at 7 threads on
        this machine (1 h 39 min on another): from its fourth pass on the
        violations lie in one 25 um square by the upper SRAM's west face, and
        the router works there on one or two threads. Its ECO's route starts
-       at 2,059 to 3,698 violations in the same place.
+       at 2,059 to 3,698 violations in the same place. Run 7 repeated run
+       6's route pass for pass in 4 h 59 min with other work beside it.
      - medium
      - Open: a wider channel west of the SRAM column (a wider block, and so
        a new top floorplan), judged by the global route's congestion in that

@@ -59,28 +59,28 @@ The insertion delay from the ``clk`` pin to the latest sink is limited to
 595 ps with the 5% late derate, and the skew across the hierarchy to 100 ps
 with the derates. The port delays below count from the mean arrival at the
 top's registers, so the chip's clock tree should reach the ``clk`` pin early by
-about that arrival. The figures are from ``make flat-timing`` on the release
-run of release 1.1 (run 6, ``2c22dc9``, run record Closure, sixth pass), at
-SS.
+about that arrival. The figures are from ``make flat-timing`` on run 7, the
+layout of the mended RTL (run record Run 7: the layout again after three RTL
+mends), at SS.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit or budget
-     - release run
+     - run 7
    * - latest sink, late derate
      - at most 595 ps
-     - 495.9 ps
+     - 496.4 ps
    * - skew across the hierarchy, derated
      - at most 100 ps
-     - 110.4 ps (a miss)
+     - 103.6 ps (a miss)
    * - every sink, midway arrival
      - within M plus or minus 22.5 ps
-     - 407.3 to 463.2 ps, M 436.1 ps (a miss)
+     - 415.3 to 463.3 ps, M 439.9 ps (a miss)
    * - top flops' mean
      - within 10 ps of M
-     - 440.0 ps (418.8 to 463.2 ps)
+     - 442.4 ps (418.5 to 463.3 ps)
 
 Resets
 ------
@@ -300,7 +300,7 @@ Static IR drop is limited to 3% of the supply per rail. Because the drops of
 the levels add, we give 2% to the top's grid and 1% to each partition, and each
 level is signed off against its own share. The analysis counts each SRAM at
 2 mW and each ``fakeram7_64x256`` at 3 mW. The drop in the chip grid up to the
-M9 pins is outside the block's analysis. In the release run the drop was 0.33%
+M9 pins is outside the block's analysis. In run 7 the drop was 0.48%
 in the bank, 0.95% in fetch-and-commit (with 1.8 um straps over its tracker
 SRAM alone) and 1.02% in the top's grid.
 
@@ -434,21 +434,23 @@ views serve flat timing across the hierarchy.
 Open items
 ----------
 
-The block is not signed off as a whole. The figures below are from the
-release run of release 1.1, and every miss stands in ``signoff/pending``.
+The block is not signed off as a whole. The figures below are from run 7,
+the layout of the mended RTL, and every miss stands in ``signoff/pending``.
 
-* Every level signs off (``SIGNOFF PASS``): ``ocu_bank`` setup +38.6 ps and
-  hold +5.5 ps, ``ocu_fetch`` +40.8 ps and +5.1 ps, ``ocu_hub`` +104.4 ps and
-  +5.1 ps.
-* Flat timing meets setup and hold at SS and FF in both modes (setup +38.6
-  ps, hold +4.5 ps at worst). The skew across the hierarchy is 110.4 ps
-  against 100; the partition trees spread 34.5 to 34.7 ps (bank) and 48.9 ps
-  (fetch-and-commit) against their 30 ps share, and M - C is 405.0 ps
-  against 400.
+* Every level signs off (``SIGNOFF PASS``, with ``--record`` and
+  ``--release``): ``ocu_bank`` setup +58.7 ps and hold +5.2 ps, ``ocu_fetch``
+  +27.1 ps and +4.4 ps, ``ocu_hub`` +99.7 ps and +4.1 ps.
+* Flat timing meets setup and hold at SS and FF in both modes (setup +36.5
+  ps, hold +5.5 ps at worst). The skew across the hierarchy is 103.6 ps
+  against 100; the partition trees spread 33.9 to 34.0 ps (bank) and 53.4 ps
+  (fetch-and-commit) against their 30 ps share, M - C is 408.9 ps against
+  400, and the trunk branches exceed their limits by 8.5 to 12.6 ps. The
+  latest sink is one of the top's own flops, so the top's own tree sets
+  these figures now.
 * The partition views carry a slew limit of 320 ps on every input pin. A
   chip flow that reads them keeps the slew at the partitions' inputs within
   it; before release 1.1 the views had none, and the top's register nets
   reached 568 ps there.
-* The views were collected by ``make handoff`` in the release run. The
+* The views were collected by ``make handoff`` in run 7. The
   hand-off has Liberty and a LEF of ``ocu_hub`` itself from the same
   collection.

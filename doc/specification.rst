@@ -37,8 +37,8 @@ what chip integration needs in Integration notes.
    * - table fetches in flight
      - 64 per hub
    * - size
-     - 139,760 placed standard cells in run 5 of ``594b876`` (planned about
-       122,000, see Partition sizes and utilization) and 19 SRAM macros
+     - 139,289 placed standard cells in run 7 (planned about 122,000, see
+       Partition sizes and utilization) and 19 SRAM macros
 
 Formats
 -------
@@ -265,8 +265,8 @@ Top level
 ---------
 
 The top holds the requester ports, both crossbars, the register file with its APB
-slave, the reset synchronisers and the clock trunk (12,714 cells from
-synthesis and 16,797 placed in run 5, see Partition sizes and utilization).
+slave, the reset synchronisers and the clock trunk (12,817 cells from
+synthesis and 16,899 placed in run 7, see Partition sizes and utilization).
 
 * **T0**, requester port register. Each port has a two-entry buffer, and
   ``req_ready`` comes from a register. A port is open only while ``CTRL.enable``
@@ -1378,28 +1378,30 @@ horizontal tracks on M2, M4 and M6 in 20 um.
 
 The plan's size of about 122,000 placed cells is the sum of its estimates,
 4 x 23,000 for the banks, 19,000 for fetch-and-commit and 11,000 for the top.
-They count synthesized cells, and the complete design places more. Run 5 of the
-run record Closure, third pass (``make signoff`` of ``594b876``) places 139,760
-standard cells in the hub: 26,972 in each bank, 15,075 in fetch-and-commit and
-16,797 in the top itself. In the same run synthesis gave 22,927, 11,307 and
-12,714 cells, 115,729 in the hub, so the flow places 24,031 more. The placed
+They count synthesized cells, and the complete design places more. Run 7 of the
+run record Run 7: the layout again after three RTL mends (``make signoff`` with
+the stage inputs of ``9c16ab0``) places 139,289 standard cells in the hub:
+26,832 in each bank, 15,062 in fetch-and-commit and 16,899 in the top itself.
+In the same run synthesis gave 22,959, 11,307 and 12,817 cells, 115,960 in the
+hub, so the flow places 23,329 more. The placed
 counts are those of ``scripts/check_targets.py`` on each level's final
 database. They hold every standard cell of the level, tie cells included, and
 no taps, row-end cells, fill or decaps. The SRAMs are not counted, and at the
 top neither are the partitions' cells.
 
 ``make cell-parts-LEVEL`` (``scripts/cell_parts.py``) divides each count by the
-part of the flow that placed the cells. We ran it afterwards on run 5's final
+part of the flow that placed the cells. We ran it on run 7's final
 databases and synthesized netlists, and it left no cell unclassified.
 
 * Synthesis logic is every cell that the synthesized netlist holds under the
   same name, including the flops swapped to scan flops and the cells that
-  repair resized. Timing-driven global placement removes the synthesis buffers
-  (1,634 in the bank, 1,094 in fetch-and-commit and 1,073 in the top) before it
-  buffers the nets itself, and the synthesized tie cells are replaced.
+  repair resized. The flow removes 1,657 cells of the synthesized bank, 1,096
+  of fetch-and-commit and 1,105 of the top: timing-driven global placement
+  removes the synthesis buffers before it buffers the nets itself, and the
+  synthesized tie cells are replaced.
 * Scan is the buffer of the scan enable pin, the buffers at the scan inputs and
   outputs, and the buffer tree that ``repair_design`` builds on the scan enable
-  net (112, 60 and 81 buffers).
+  net (112, 60 and 82 buffers).
 * The clock tree holds the tree builder's buffers, delay buffers and dummy
   loads, the balance chains of the gated subtrees, the SRAM clock buffers and,
   at the top, the trunks to the partitions and their pads.
@@ -1424,57 +1426,57 @@ databases and synthesized netlists, and it left no cell unclassified.
      - tie cells
      - total
    * - ``ocu_bank``
-     - 22,927
-     - 21,292
+     - 22,959
+     - 21,302
      - 125
-     - 1,476
-     - 2,797
-     - 1,272
+     - 1,444
+     - 2,717
+     - 1,234
      - 10
-     - 26,972
+     - 26,832
    * - ``ocu_fetch``
      - 11,307
      - 10,211
      - 69
      - 547
-     - 1,826
-     - 2,318
+     - 1,816
+     - 2,315
      - 104
-     - 15,075
+     - 15,062
    * - ``ocu_hub``, own cells
-     - 12,714
-     - 11,628
-     - 94
-     - 825
-     - 2,125
-     - 2,082
-     - 43
-     - 16,797
+     - 12,817
+     - 11,712
+     - 95
+     - 753
+     - 2,007
+     - 2,287
+     - 45
+     - 16,899
    * - hub, with four banks
-     - 115,729
-     - 107,007
-     - 663
-     - 7,276
-     - 15,139
-     - 9,488
-     - 187
-     - 139,760
+     - 115,960
+     - 107,131
+     - 664
+     - 7,076
+     - 14,691
+     - 9,538
+     - 189
+     - 139,289
 
 In the hub as a whole, hold buffers are the largest of the flow's additions.
-The top's 2,125 include eight that hold repair placed inside the response buffer
-of port 2 (``g_rsp[2].u_buffer/hold*``). ``scripts/check_targets.py`` and
+The top's 2,007 include eleven that hold repair placed inside the response
+buffer of port 2 (``g_rsp[2].u_buffer/hold*``). ``scripts/check_targets.py`` and
 ``make flat-timing`` count them since ``5ca3633``; before, they matched names
-from the top of the hierarchy and left these eight out.
+from the top of the hierarchy and left such cells out.
 
 Corrected to what the complete design places, the plan reads about 27,000
 cells for each bank, 15,000 for fetch-and-commit and 17,000 for the top,
 about 140,000 in the hub.
 
-The top places 5,797 cells more than its planned 11,000. Its synthesis logic
-accounts for 628 of them (12,714 synthesized, less 1,086 removed). The rest are
-cells that the flow adds after synthesis: 2,125 hold buffers, 2,082 other
-repair cells (1,365 port buffers, 677 buffers kept from global placement and
-40 of ``repair_design``), 825 in the clock tree, 94 for scan and 43 tie cells.
+The top places 5,899 cells more than its planned 11,000. Its synthesis logic
+accounts for 712 of them (12,817 synthesized, less 1,105 removed). The rest are
+cells that the flow adds after synthesis: 2,007 hold buffers, 2,287 other
+repair cells (1,362 port buffers, 893 buffers kept from global placement and
+32 of ``repair_design``), 753 in the clock tree, 95 for scan and 45 tie cells.
 
 Outlines at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~

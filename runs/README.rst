@@ -816,7 +816,7 @@ that decided something have a record beside this table.
      - closure_8
    * - run 7, mended RTL, bank (``f62d0f7``)
      - ``ocu_bank``
-     - finished; ``signoff run`` 27 passed, record not written
+     - finished; ``SIGNOFF PASS`` (``--record`` 28, ``--release`` 29)
      - +58.7 (sign-off)
      - 0
      - +5.2 (FF, sign-off)
@@ -826,10 +826,10 @@ that decided something have a record beside this table.
      - closure_9
    * - run 7, fetch-and-commit (``8c5703f``)
      - ``ocu_fetch``
-     - finished
-     - +27.1 (``6_final``)
+     - finished; ``SIGNOFF PASS`` (``--record`` 28, ``--release`` 29)
+     - +27.1 (sign-off)
      - 0
-     - +4.4 (FF, ``6_final``)
+     - +4.4 (FF, sign-off)
      - 0
      - 0 (ECO)
      - 2,050.9
@@ -853,4 +853,14 @@ that decided something have a record beside this table.
      - 0
      - 0
      - not read
+     - closure_9
+   * - run 7, top (``9c16ab0`` stage inputs)
+     - ``ocu_hub``
+     - finished; ``SIGNOFF PASS`` (``--record`` 29, ``--release`` 30)
+     - +99.7 (sign-off); flat +36.5
+     - 0
+     - +4.1 (FF, sign-off); flat +5.5
+     - 0
+     - 0
+     - 2,469.7
      - closure_9

@@ -254,15 +254,110 @@ violations, and its clock pass moved the sinks by -14.5 to 12.9 ps.
      - 17,005
      - 0 violations
 
+The top and the sign-off of every level
+---------------------------------------
+
+``make signoff`` ran in the same checkout from 21:32 to 00:50 (3 h 18 min)
+with ``41d2ce9`` pulled in before the top's floorplan. No stage input of
+any level changed after ``9c16ab0`` (``git diff 9c16ab0 41d2ce9`` touches
+documents and run records only), and ``make`` found every partition stage
+up to date. It wrote fetch-and-commit's views at SS, TT and FF, one corner a
+session, and built the top from its floorplan at 13 threads on the final
+views of both partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top stage
+     - wall clock
+     - figures (setup at SS, hold at FF)
+   * - floorplan, placement
+     - about 1 min (it began when fetch-and-commit's sign-off step ended at
+       21:50:35), 5:18
+     -
+   * - clock tree
+     - 16:17
+     - setup +82.7 ps, hold +10.0 ps, 8.12% hold buffers; top flops 433.8
+       to 465.2 ps, partition pins 150.9 to 169.8 ps
+   * - global route
+     - 4:56
+     - overflow 0, setup +83.4 ps, hold +10.0 ps, 8.20% hold buffers
+   * - detailed route
+     - 1:00:14 (55 min in the router, 6,419 violations after pass 0, 0 at
+       the end)
+     -
+   * - ECO
+     - 37:32
+     - trunk trim: 4 buffers resized so that each partition's latest sink
+       reads 462.2 to 464.9 ps on the extracted wires; 1 hold cell, 19 nets
+       routed again, 0 DRC; setup +95.0 to +96.4 ps, hold +3.1 to +5.5 ps
+   * - GDS
+     - 8:24
+     - ``6_final``: setup +96.4 ps, hold +5.5 ps, 16,899 cells, 2,469.7
+       um2, 8.2% hold buffers
+
+``make signoff``'s summary: 14 of 15 steps passed.
+
+* ``signoff run signoff/ocu_bank.toml --record`` (7 threads): ``SIGNOFF
+  PASS``, 28 passed; setup +58.7 ps, hold +5.2 ps, 169,088 um of wire,
+  23.1 mW.
+* ``signoff run signoff/ocu_fetch.toml --record`` (7 threads): ``SIGNOFF
+  PASS``, 28 passed; setup +27.1 ps, hold +4.4 ps, 166,117 um, 18.5 mW.
+* ``signoff run signoff/ocu_hub.toml --record`` (13 threads): ``SIGNOFF
+  PASS``, 29 passed; setup +99.7 ps, hold +4.1 ps, 261,823 um, 117.1 mW.
+  Its crossing check passed 7 of 7 items with the ``static`` entry that
+  names only the constant bits.
+* Own checks: reset unknowns, scan shift (9, 7 and 37 of them), targets and
+  floorplan pass at every level.
+* ``make handoff`` collected 30 files of 3 levels
+  (``runs/handoff_run7_manifest.txt``).
+* Excerpts of the summary, the verdicts and the flat timing are in
+  ``runs/run7_reports.txt``.
+* ``make flat-timing``: 44 passed, 13 failed. Setup and hold are met at SS
+  and FF in both modes: setup +36.5 ps (func SS), +294.6 ps (func FF),
+  +887.4 ps (shift SS), +991.6 ps (shift FF); hold +13.2 ps at SS and
+  +5.5 ps at FF in both modes. Hold buffers 8.24% (top), 7.00% (bank),
+  8.65% (fetch-and-commit). Insertion 496.4 ps (at most 595). The clock
+  budget misses, as listed in ``signoff/pending``: skew 103.6 ps (at most
+  100), midway arrivals 415.3 to 463.3 ps against 417.4 to 462.4 ps (M
+  439.9 ps), partition spreads 33.9 to 34.0 ps (banks) and 53.4 ps
+  (fetch-and-commit) against 30, M - C 408.9 ps (at most 400), and the five
+  trunk branches, 131.6 to 134.1 ps (banks) and 156.6 ps (fetch-and-commit)
+  against 121.2 to 144.1 ps.
+
+``signoff run --release`` ran on the same build with its own ``--out`` for
+each level, once that level's ``--record`` run had ended: the bank and
+fetch-and-commit at one thread each beside the top's build, ``SIGNOFF PASS`` with 29 passed each, and the
+top at 8 threads beside the flat timing and the hand-off, ``SIGNOFF PASS``
+with 30 passed.
+
+Why the clock budget still misses
+---------------------------------
+
+Read from ``build/flat_timing/clock.rpt`` of this run. The latest sink is one
+of the top's own flops, ``g_rsp[2].u_buffer/entry_q[139]`` (496.4 ps late),
+behind the clock gate of port 2's response buffer, and the earliest is
+fetch-and-commit's ``beat_data[99]`` (387.6 ps early). The top's flops reach
+the hub root through their own pad chain (``clkbuf_hub_flops_pad0`` to
+``pad7``), not through the trunk stem, so the last pin that the two paths
+share is ``clkbuf_hub_root/Y``, with 5.2 ps of common credit and C at
+31.0 ps. On the trials of ``runs/closure_8.rst`` a bank held the latest sink,
+the common pin was ``clkbuf_trunk_stem/Y`` and M - C was 382.5 ps. Here the
+top's flops span 418.5 to 463.3 ps (midway), a 44.8 ps spread, against 416.1
+to 458.8 ps in the first top of ``runs/closure_8.rst``, so the top's own tree, not the partitions' or the
+trunk, now sets the skew, M - C and, measured from the hub root, the trunk
+branches. The partitions' means lie within -4.4 to +2.6 ps of M. A next run
+would narrow the top's gated groups (``g_rsp[0..3]``) on routed wires, as
+the ECO already does for the partitions' subtrees; that needs a new top
+layout and was not tried in this run.
+
 Open
 ----
 
-* Both partitions of run 7 are finished to GDS and stamped, with the top's
-  synthesis and the bank's views. ``make signoff`` in the same checkout
-  writes fetch-and-commit's views and builds the top from its floorplan.
-* No level of the mended RTL is signed off, and ``make flat-timing`` has not
-  run on it. The top's crossing check with the static entry narrowed to the
-  constant bits runs with the top's sign-off.
+* Every level of the mended RTL is signed off with ``--record`` and
+  ``--release``, and flat timing meets setup and hold at SS and FF. The
+  clock budget across the hierarchy misses as listed above and in
+  ``signoff/pending``, so the block is not signed off as a whole, as in
+  release 1.1.
 * Fetch-and-commit's routing time: the cause is read above, and the density
   trial did not cure it. A wider block stays the fix to try.
-* The flat clock budget stays on the pending list with release 1.1's figures.
