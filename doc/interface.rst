@@ -330,8 +330,9 @@ edge with ``psel``, ``penable`` and ``pready`` high, where ``prdata`` and
 Each access crosses to the hub by a four-phase handshake. While the hub is alive
 an access takes at least two wait states, and the next access can take more while
 the previous handshake returns to rest. The count varies with the phase of the two
-clocks, and the testbench must not rely on it. While the hub is in reset an access
-completes with no wait state and ``pslverr``.
+clocks, and the testbench must not rely on it. An access that the APB side
+refuses as it starts, because it sees the hub in reset (APB access across a hub
+reset, below), completes with no wait state.
 
 An access completes with ``pslverr`` and changes nothing when:
 
@@ -341,7 +342,7 @@ An access completes with ``pslverr`` and changes nothing when:
   cycles,
 * it writes a table register while ``CTRL.enable`` is set or fetch-and-commit is
   not idle,
-* the hub is in reset, or it falls into reset while the access waits.
+* the hub is in reset, or it falls into reset before it has served the access.
 
 Registers
 ---------
@@ -495,7 +496,7 @@ A check during the clearing walk
 
 APB access across a hub reset
   An access that starts while the APB side sees the hub in reset completes at
-  once with ``pslverr``. One that is waiting for the hub when it falls into
+  once with ``pslverr``. One that the hub has not served when it falls into
   reset is answered without being served and completes with ``pslverr``. A
   request that the hub serves after its reset is always a fresh one, and an
   access that completes with ``pslverr`` has changed nothing. An access that

@@ -809,8 +809,8 @@ and branches are both covered in full (1,148 of 1,148 lines and 469 of 469
 branches, against bars of 90%). Before the exclusions and the scenario resets
 under an APB access, the figures were 99.31% of lines and 99.37% of branches.
 
-The scenario reaches the APB slave's path for a request that is waiting when
-the hub falls into reset. Two places are left, and no input can reach them:
+The scenario reaches the APB slave's path for a request that the hub has not
+served when it falls into reset. Two places are left, and no input can reach them:
 
 * ``default: begin`` of the change sequencer's state case in
   ``ocu_fetch_sequencer.sv``. The state has six named codes in three bits, and
